@@ -117,9 +117,11 @@ module aoe_lookup
     logic entry_clk;
     header_t entry;
 
+    // The free entry at the tail takes its input every cycle, valid or not, so that the gate's
+    // enable comes from flops. From hdr_valid, with the port's 60% budget, it missed by 118 ps.
     aoe_icg u_icg (
       .clk         (clk),
-      .enable      ((hdr_valid && buffer_tail == 2'(i)) || !reset_n),
+      .enable      ((buffer_tail == 2'(i) && !buffer_count[2]) || !reset_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
