@@ -7,6 +7,7 @@ AOE_THREADS ?= 4
 export AOE_ROOT AOE_BUILD
 
 include flow/flow.mk
+include flow/checks.mk
 -include model/model.mk
 
 PYTEST ?= /usr/bin/python3 -m pytest

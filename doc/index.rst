@@ -17,5 +17,6 @@ The design targets ASAP7 at 1.0625 GHz and consists of a top, aoe_top, with four
    constraints
    floorplan
    verification
+   checks
    design_review
    integration

@@ -1,0 +1,205 @@
+Own checks
+==========
+
+Sanukite-AOE is closed by the sign-off command, which judges what the project has built.
+Six checks of the project's own stand beside it and judge what the sign-off command does not: the scan chains in
+simulation, unknown control outputs after reset, timing and clock arrival across the hierarchy with every partition
+copy in place, the share of SLVT cells and the partition's final utilization.
+Each is a script in scripts/ with a make target in flow/checks.mk.
+Each prints one PASS or FAIL line with its figure and exits non-zero on FAIL.
+A check that can't run (a missing tool, file or report line, an unparsed line, a crash or a time-out) prints FAIL,
+never PASS.
+
+=================== ================================ ==============================================================
+Target              Script                           Judges
+=================== ================================ ==============================================================
+check-scan-shift    scripts/check_scan_shift.py      Every chain shifts in exactly its length, with its inversion
+check-x-reset       scripts/check_x_reset.py         No control output unknown late in reset or after release
+check-flat-timing   scripts/check_flat.py, .tcl      Setup at slow and hold at fast, func and shift, flat
+check-slvt          scripts/check_slvt.py            At most 28% SLVT cells, flat
+check-utilization   scripts/check_utilization.tcl    Partition at most 70% of its core in cells and macros, routed
+check-clock-flat    scripts/check_flat.py, .tcl      clk insertion at most 595 ps and skew at most 100 ps, flat
+=================== ================================ ==============================================================
+
+``make checks`` runs all six whatever each gives, and writes build/checks/summary.txt, one line a check.
+Each check's output is in build/checks/NAME.log and its work files in a folder beside it.
+``make test-checks`` feeds every check the bad inputs of tests/cases/NAME_bad/run.sh, with a good input in each set
+as well, and passes only if every case ends as listed.
+
+Inputs
+------
+
+The checks read the final views by default.
+CHECK_STAGE=3_place (or 4_cts, 5_route) makes them read netlists that scripts/check_netlist.tcl writes from that
+stage's databases into build/checks/netlists, tap, fill and decap cells left out.
+Every input can be set on its own.
+
+==================== ====================================== =========================================
+Variable             Default                                Read by
+==================== ====================================== =========================================
+CHECK_TOP_NETLIST    build/aoe_top/6_final.v                scan-shift, flat-timing, clock-flat, slvt
+CHECK_SLICE_NETLIST  build/aoe_slice/6_final.v              scan-shift, flat-timing, clock-flat, slvt
+CHECK_TOP_SPEF       build/aoe_top/6_final.spef             flat-timing, clock-flat
+CHECK_SLICE_SPEF     build/aoe_slice/6_final.spef           flat-timing, clock-flat
+CHECK_SLICE_ODB      build/aoe_slice/6_final.odb            utilization
+CHECK_TOP_CHAINS     build/aoe_top/scan_chains.json         scan-shift
+CHECK_SLICE_CHAINS   build/aoe_slice/scan_chains.json       scan-shift
+CHECK_TOP_SYNTH      build/aoe_top/1_2_yosys.v              x-reset
+CHECK_SLICE_SYNTH    build/aoe_slice/1_2_yosys.v            x-reset
+CHECK_SDC_FUNC       flow/sdc/aoe_top.sdc                   flat-timing, clock-flat
+CHECK_SDC_SHIFT      flow/sdc/aoe_top_shift.sdc             flat-timing
+==================== ====================================== =========================================
+
+The simulations use cell models that scripts/check_cells.py writes into build/checks/cells from the typical-corner
+Liberty of the L, R and SL flavours through Yosys ``read_liberty``.
+Yosys skips the clock gates, whose Liberty is a statetable, so ICG models are written by hand: a latch open while
+CLK is low takes ENA or SE, and GCLK is CLK and the latch.
+Tap, fill and decap cells get empty modules.
+The fakeregfile macros are simulated with sim/fakeregfile_32x46.v and sim/fakeregfile_128x64.v.
+
+Scan shift
+----------
+
+The check links the top's netlist with the partition's, one module definition for the four copies, and builds it
+with Verilator.
+A wrapper holds the shift settings: scan_en high, both resets high, clk and ring_clk from one clock in phase, every
+other input at 0.
+Initial register values are random.
+A random 32-bit word enters scan_in at every cycle, and scan_out is read after every rising edge, for the longest
+chain plus 256 cycles.
+
+The chain lengths come from both chain lists.
+Before the build, the check holds the lists to the netlists: chain i must end in segment i mod 8 of partition
+u_slice(i div 8) exactly as the partition's list gives it, every listed name must be a flop of its level, every
+scan flop must be listed once, and no plain flop may remain.
+A stale list therefore fails here rather than in simulation.
+
+A chain of L flops passes when, from cycle L - 1 on, its scan_out shows the bit that entered L - 1 cycles earlier,
+inverted when L is odd.
+The inversion follows from the stitch, which connects each QN to the next SI with no compensation, since SDFH has
+only QN.
+Lockup latches are open while their clock is low and add no cycle.
+For a chain that fails, the check prints the delay and inversion that scan_out shows instead, if any fits.
+
+The bad inputs are a toy design of four partition copies, two segments each, eight chains (a ring_clk flop and a
+clock gate included): a lockup latch fed from scan_in so that the chain skips a flop, an inverter in a chain, a
+chain list that moves a flop to another chain, and one that leaves a flop out.
+
+Reset
+-----
+
+Icarus cannot elaborate the RTL (variable indices into part selects in rtl/aoe_top_order.sv), so the check runs
+the synthesized netlists of both levels with the cell models, four-state.
+The bench tb/xreset/xreset_tb.sv runs clk at 941 ps and ring_clk at 5 ns, holds rst_n and ring_rst_n low for
+100 ns and then raises both, with every input idle and known (link_cpl_ready high, the rest low).
+
+========================= ====================================================================
+Control output            Judged
+========================= ====================================================================
+link_req_ready            on every falling clk edge
+link_wr_ready             on every falling clk edge
+link_cpl_valid            on every falling clk edge
+link_cpl_rec_valid[3:0]   on every falling clk edge
+mem_req_valid             on every falling clk edge
+mem_req_hdr_valid[3:0]    on every falling clk edge
+mem_wr_valid              on every falling clk edge
+mem_rd_credit             on every falling clk edge
+ring_out_valid            on every falling ring_clk edge
+========================= ====================================================================
+
+Every other output is data (link_cpl_data, mem_req_hdr, mem_wr_data, mem_wr_mask, ring_out_data) or test data
+(scan_out) and is not judged.
+Each domain is judged from 80 ns into its reset, when the Interface chapter requires the valids and readies low,
+and again from the first cycle after its synchronizer releases (the second rising edge after the pin rises) for
+200 clk cycles.
+A bit that is X or Z fails the check.
+The first clk cycle is reported but not judged, to show that the registers start unknown.
+
+The bad inputs are a toy aoe_top with two-stage reset synchronizers and registered valids: the completion valid
+register without its reset term, the ring's valid register without its reset term, and a lane valid left undriven.
+
+Flat timing
+-----------
+
+OpenSTA links the top's netlist with the partition's flat and reads the top's SPEF and, once for each copy, the
+partition's (``read_spef -path u_sliceN``).
+One session covers one corner and one mode: the slow corner takes WC_NLDM_LIB_FILES and the fast corner
+BC_NLDM_LIB_FILES of the platform, for the L, R and SL flavours, with the macros' typical views.
+SIGNOFF_MODE is set before the SDC is read, so scan_en is held in both modes.
+When both netlists hold a clock tree, ``::clock_tree_built`` is set before the SDC and every clock is propagated.
+A level holds a tree when it has instances named clkbuf_*, as clock tree synthesis names its buffers.
+
+The kit's ICG has a falling-only arc whose condition is true whenever SE is 1, and OpenSTA then drops the
+unconditional arc, so in shift no rising edge would reach a register behind a gate.
+The check therefore reads copies of the sequential libraries with that condition removed (build/checks/flat_*/liberty).
+Every register clock pin must see a rising clock edge in every session; one that sees none fails the check.
+
+Setup WNS and TNS at the slow corner and hold WNS and TNS at the fast corner are printed for func and shift, with
+the five worst endpoints of each, and the full worst paths are kept beside the logs.
+Any negative slack fails.
+Without a tree in both netlists, or without both SPEF files, the figures are printed and the check fails as not
+judged.
+
+The bad inputs are the toy design with its parasitics and constraints: a 60 ps clk in func, 200 ps of hold
+uncertainty in shift, no parasitics, a partition without its clock buffer, and an SDC with a command that OpenSTA
+does not know.
+
+SLVT share
+----------
+
+The check counts the standard cells of the top's netlist and four times those of the partition's, tap, fill and
+decap cells and macros left out.
+Cells whose name ends in _ASAP7_75t_SL are SLVT.
+Both levels' shares are printed, and the flat share fails above 28%.
+The top must hold exactly four copies of aoe_slice, and a master of no known kind fails the check.
+The bad inputs are the toy design with an SLVT partition and with SLVT flops and latches at the top; SLVT taps and
+fill cells must not count, and SLVT latches alone at the top stay under the bound.
+
+Utilization
+-----------
+
+The check reads the partition's final database in OpenROAD.
+Standard cells (taps included, fill and decap left out) and macros are summed by master area and divided by the
+core area.
+The check fails above 70%, if the database is missing, or if any signal net with two or more pins has no wire.
+It also prints the standard cells over the core that the macros leave, the measure that the Floorplan chapter plans
+at 54%.
+The bad inputs are toy layouts written as DEF: unrouted, half routed, and at 90%.
+
+Clock arrival
+-------------
+
+In the flat session of the func mode at each corner, the arrival of clk's rising edge is taken at every flop clock
+pin and every macro clock pin (rclk, wclk), through the hierarchy, on the latest path.
+Insertion is the latest arrival and skew the latest less the earliest.
+The check fails when insertion exceeds 595 ps or skew exceeds 100 ps at either corner, and prints the minimum,
+maximum and mean and the three latest and earliest sinks.
+On ideal clocks, or without a tree in both netlists or without both SPEF files, it prints the figures and fails as
+not judged.
+The bad inputs are the toy design with one branch of the partition's clock about 200 ps late, one past the insertion
+bound, a top without its clock buffer, and no parasitics.
+
+Results on the placed databases
+-------------------------------
+
+No routed database exists yet, so the checks were run on the placed ones: netlists written from
+build/aoe_top/3_place.odb and from the partition's 3_place.odb that the top was built against, the two chain lists
+of that build, and the synthesized netlists for the reset check.
+
+============= ====== =====================================================================================
+Check         Result Figure
+============= ====== =====================================================================================
+scan-shift    PASS   32 of 32 chains shift after exactly their length (1068 to 1069 flops), inverted when odd
+x-reset       PASS   0 of 1801 samples of 9 control outputs unknown; 7 of 8 unknown at the first clk edge
+flat-timing   FAIL   not judged (no tree, no parasitics); setup WNS 0.019 ns slow, hold WNS -0.015 ns fast
+slvt          PASS   14011 of 130723 cells SLVT flat, 10.7% (aoe_top 7.4%, aoe_slice 12.4%)
+utilization   FAIL   not routed; 59.9% of the core in cells and macros, 55.2% of the core that the macros leave
+clock-flat    FAIL   not judged (ideal clocks, no tree, no parasitics)
+============= ====== =====================================================================================
+
+The scan build took about 280 s for 131,000 cells, and the shift itself under a second.
+The worst placed hold endpoints are fakeregfile write-data pins, without a tree or wires.
+With the partition placed again and the top not, ``make checks CHECK_STAGE=3_place`` fails scan-shift before
+simulation, because the top's chain list no longer ends in the partition's segments.
+A chain in the real top netlist whose second flop was given the first flop's SI fails the scan check, one flop
+short and with the opposite inversion.
