@@ -37,10 +37,13 @@ export POST_FLOORPLAN_TCL ?= $(AOE_ROOT)/flow/hooks/floorplan.tcl
 # placement
 export POST_GLOBAL_PLACE_TCL = $(AOE_ROOT)/flow/hooks/global_place.tcl
 
-# clock tree: timing is repaired in the hook, with the SDC read again
+# clock tree: BUFx12 on M5 wires, macro clock pins off the tree while it is built; timing is
+# repaired in the hook, with the SDC read again
+export PRE_CTS_TCL ?= $(AOE_ROOT)/flow/hooks/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(AOE_ROOT)/flow/hooks/cts.tcl
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # final report
