@@ -149,3 +149,58 @@ Runs marked "to come" need a database that does not exist yet.
      - minor
      - No change. The specification reads the rule so that such a write blocks.
      - +test=conflicts
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised five more cases, again without running anything.
+Each was taken to a directed test, an assertion or a run on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - Closes of held entries were decided in header order in the decision stage, so a FADD stalled there on a release's
+       entry could block the close of an older held write that the release waited for, and the slice would hang.
+     - serious
+     - A close takes the command slot whenever no header is present or the present one is stalled.
+       The stalled header has not merged, so nothing is overtaken. The design already worked this way; the Specification chapter now says so.
+     - +test=conflicts: a write held open, a release of its stream behind it and an FADD blocked on the release's entry,
+       at thresholds 2, 3 and 15; all three must finish once memory credits return
+   * - 23
+     - A CAS whose data beat came well ahead of its header found the beat already written to the merge macros,
+       out of reach of the ingress, and would compare with a later beat.
+     - serious
+     - The ingress takes the compare word from the port register while the beat is there, and otherwise reads it from the
+       merge macro in a cycle reserved ahead, when the issue unit stays off that port. The design already did this.
+     - +test=atomics: CAS beats 2, 4 and 20 beats ahead of their headers, equal and unequal, with the other lanes set
+       to flip the outcome
+   * - 24
+     - After a clk reset in mid-traffic, the link could send the data beats of headers sent before the reset, and the fabric
+       could return an atomic's read whose tag a new atomic had taken, so new requests would take old data.
+     - serious
+     - The Interface and Integration chapters require the link to drop the unsent beats of earlier headers, and the fabric to drop
+       every request, write beat and read return from before the reset, before rst_n rises.
+     - +test=reset: a reset between a header beat of four WRITEs and three of their data beats, with an FADD's read
+       left in the fabric; the environment then follows the rule, and later writes, FADD and CAS must be exact
+   * - 25
+     - An atomic's or a release's completion could reach the link before its write left on mem_req, so a later write of another
+       stream, sent after the completion was seen, could reach memory first.
+     - serious
+     - A command that completes an operation carries cmd_complete, and the top takes the slice's record into the completion
+       buffer only when it executes that command, in the cycle its request leaves on mem_req. The design already did this.
+     - Bench-wide assertion in every run (a release's or an atomic's record appears on link_cpl only after its request
+       was on mem_req), and +test=backpressure with a SWAP completed behind a backed-up queue and a write to another slice after it
+   * - 26
+     - The top's IR analysis counted only the spine macros, while the partitions' 38.4 mW of macros and their logic
+       draw their current through the same mesh.
+     - minor
+     - The top's drop analysis draws each partition's power, as its own sign-off run measures it on the workload, at its M6 pins
+       (Integration chapter).
+     - Signoff ir at aoe_top, which takes a hardened block's power from the block's own run

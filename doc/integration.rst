@@ -17,6 +17,9 @@ Read data may return in any order with its tag.
 The credit counters of mem_req and mem_wr in the block, and the fabric's counter for mem_rd,
 start at their reset values when rst_n ends.
 The fabric's side of the three credit channels must therefore be reset with rst_n, so that no credit is owed across a reset.
+A reset also clears the block's read tags, so the fabric must drop every request, write-data beat and read return
+that it holds from before the reset, before rst_n rises.
+A read of an atomic that returned after the reset would otherwise be taken by a new atomic with the same tag.
 
 Clocks and resets
 -----------------
@@ -31,6 +34,8 @@ Each reset pulse must last 16 cycles of the slower clock or more, which is 80 ns
 Either reset may be asserted alone while the other domain runs.
 A reset of the clk domain discards the headers, data beats and completions that the block holds,
 so the link layer must not wait for the completion of a request sent before that reset.
+The link layer must also drop the unsent data beats of headers sent before the reset, since each WRITE,
+WRITE_RELEASE and CAS after the reset takes the next beat of link_wr.
 
 Floorplan and power
 -------------------
@@ -42,6 +47,9 @@ Link and memory pins are on M5 and M7 over the middle 120 um of the north and so
 
 Supply reaches the block at feed points that represent the chip's bumps.
 Its IR limit of 3% per rail is counted from these points, so the chip's own drop up to the bumps is outside it.
+The top's drop analysis draws every partition's power at its M6 pins: the power that the partition's own
+sign-off run measures on the bench workload, macros included.
+The spine's fakeregfile_128x64 macros are counted at 3.0 mW each.
 
 ===== ======= ======================================================
 Net   Layer   Feed points

@@ -32,6 +32,9 @@ While the clk domain is in reset and until the block is ready after it:
 A reset of the clk domain discards every header, data beat, pending line, completion and
 register request that the clk domain holds.
 The memory fabric's side of the credit channels must be reset with rst_n.
+Before rst_n rises, the link layer must drop the data beats that belong to headers sent before the reset,
+and the fabric must drop every request, write-data beat and read return that it holds from before the reset.
+A data beat or read return that crossed a reset would otherwise be taken by a new header or a new read tag.
 link_req_ready rises only after every slice has returned its header credits, a few cycles after
 the synchronized reset ends.
 The first header accepted after that is handled like any other.

@@ -97,6 +97,9 @@ It stays open for merges only while the slice has fewer free command credits tha
 which happens when the command queue backs up, and enough credits are then reserved for its later merges and its close.
 The decision stage also decides when a held entry closes, in the same order as the headers it handles,
 so a merge and the close of its entry cannot overtake each other.
+A close takes the command slot whenever no header is present or the header present is stalled.
+A stalled header has not merged, so the close overtakes nothing, and the header is looked up again afterwards.
+Otherwise a header stalled behind a release that waits for the held entry's epoch would wait for its own close.
 Between a merge copy into a slot and the issue read of that slot, the top either waits a cycle or forwards the line.
 
 Atomics

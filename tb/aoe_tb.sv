@@ -407,24 +407,32 @@ module aoe_tb;
     logic [3:0] pattern;
     int         idle;
     bit         beats_queued;
+    int         link_beats;
   } send_job_t;
 
   send_job_t jobs[$];
   op_t job_ops[$];
   event send_event;
 
-  // the staged operations go out in one header beat, in the lanes that pattern names
-  function automatic void send_lanes(input int idle, input logic [3:0] pattern, input bit beats_queued);
+  // the staged operations go out in one header beat, in the lanes that pattern names, and the
+  // link offers the first link_beats of their data beats
+  function automatic void queue_lanes(input int idle, input logic [3:0] pattern, input bit beats_queued,
+                                      input int link_beats);
     send_job_t job;
     job.ahead = 0;
     job.count = staged;
     job.pattern = pattern;
     job.idle = idle;
     job.beats_queued = beats_queued;
+    job.link_beats = link_beats;
     jobs.push_back(job);
     for (int i = 0; i < staged; i++) job_ops.push_back(stage[i]);
     staged = 0;
     ->send_event;
+  endfunction
+
+  function automatic void send_lanes(input int idle, input logic [3:0] pattern, input bit beats_queued);
+    queue_lanes(idle, pattern, beats_queued, 4);
   endfunction
 
   function automatic void send(input int idle);
@@ -442,6 +450,7 @@ module aoe_tb;
     job.pattern = '0;
     job.idle = 0;
     job.beats_queued = 0;
+    job.link_beats = 1;
     jobs.push_back(job);
     job_ops.push_back(op);
     ->send_event;
@@ -472,12 +481,16 @@ module aoe_tb;
             end
           if (used != job.count) fail("lane pattern holds fewer lanes than staged");
           u_link.push_header(hdr, job.pattern, job.idle, index);
-          if (!job.beats_queued)
+          if (!job.beats_queued) begin
+            used = 0;
             for (int i = 0; i < job.count; i++)
               if (needs_beat(lanes[i].opcode)) begin
                 u_score.push_beat(lanes[i].data, lanes[i].mask);
-                u_link.push_beat(lanes[i].data, lanes[i].mask, lanes[i].mode, index, lanes[i].delay);
+                if (used < job.link_beats)
+                  u_link.push_beat(lanes[i].data, lanes[i].mask, lanes[i].mode, index, lanes[i].delay);
+                used++;
               end
+          end
         end
       end
     end
@@ -494,6 +507,29 @@ module aoe_tb;
 
   task automatic wait_queue(input int limit);
     while (u_link.headers_waiting() > limit) @(posedge clk);
+  endtask
+
+  // until the link has sent every header and beat queued
+  task automatic wait_link(input int limit);
+    int waited;
+    waited = 0;
+    while (!(u_link.idle() && jobs.size() == 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(u_link.idle() && jobs.size() == 0, $sformatf("link still busy %0d cycles on", limit));
+  endtask
+
+  // until the block has sent count more requests on mem_req
+  task automatic wait_requests(input int count, input int limit);
+    int target;
+    int waited;
+    target = u_score.requests_seen + count;
+    waited = 0;
+    while (u_score.requests_seen < target && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
   endtask
 
   function automatic bit settled();
@@ -1167,6 +1203,83 @@ module aoe_tb;
     end
   endtask
 
+  // In slice 0 and stream 1, write A is held open while the slice's command credits sit below the
+  // threshold, release B to another line waits for A's epoch, and an FADD to B's line is blocked on
+  // B's entry. Once memory returns its credits, A must close, B must go and the FADD must follow.
+  task automatic held_close_under_block(input int threshold, input int queued, input bit merge_first, input int gap);
+    logic [45:0] a_line;
+    logic [45:0] b_line;
+    op_t fadd;
+    int seq[3];
+    int merged_before;
+    int waited;
+    bit stuck;
+    bit done;
+    int first_queued;
+    reg_write(REG_CTRL, 32'd0, 2'd0);
+    drain(4000, "traffic before a held line behind a release");
+    wait_cycles(20);
+    merged_before = u_score.merged_requests;
+    u_fabric.hold(1);
+
+    // writes in slices 1 to 3 use up the memory credits, with merging off so that none is held
+    for (int i = 0; i < 6; i++) begin
+      /* verilator unroll_disable */
+      for (int k = 1; k < 4; k++) add(write_op(6, word_of(line_in(k), pick(0, 7)), ALL_ONES));
+      send(0);
+    end
+    wait_requests(16, 200);
+    reg_write(REG_CTRL, 32'(threshold), 2'd0);
+
+    // commands of another stream wait in slice 0's queue and keep its credits out
+    first_queued = u_score.op_count();
+    for (int i = 0; i < queued; i++) send_one(write_op(7, word_of(line_in(0), pick(0, 7)), random_mask()), 0);
+    wait_cycles(20);
+    wait_link(100);
+
+    // operations are numbered in the order that their headers are taken
+    a_line = line_in(0);
+    b_line = line_in(0);
+    seq[0] = u_score.op_count();
+    seq[1] = seq[0] + 1 + int'(merge_first);
+    seq[2] = seq[1] + 1;
+    send_one(write_op(1, word_of(a_line, pick(0, 7)), random_mask()), 0);
+    if (merge_first) send_one(write_op(1, word_of(a_line, pick(0, 7)), random_mask()), 0);
+    wait_cycles(gap);
+    send_one(make_op(WRITE_RELEASE, 1, word_of(b_line, pick(0, 7))), 0);
+    wait_cycles(gap);
+    fadd = atomic_op(FADD, 1, word_of(b_line, pick(0, 7)), random64(), 64'd0, 0);
+    send_one(fadd, 0);
+    wait_cycles(100);
+    stuck = 1;
+    for (int k = 0; k < 3; k++) stuck = stuck && !u_score.performed(seq[k]);
+    for (int k = 0; k < queued; k++) stuck = stuck && !u_score.performed(first_queued + k);
+    check(stuck, $sformatf("threshold %0d: a write, release or FADD of slice 0 performed while memory held its credits",
+                           threshold));
+
+    u_fabric.hold(0);
+    waited = 0;
+    done = 0;
+    while (!done && waited < 1500) begin
+      @(posedge clk);
+      waited++;
+      done = u_score.performed(seq[0]) && u_score.performed(seq[1]) && u_score.performed(seq[2])
+          && u_score.record_taken_at(seq[1]) >= 0 && u_score.record_taken_at(seq[2]) >= 0;
+    end
+    check(done, $sformatf("threshold %0d: held write %0s, release %0s, FADD %0s 1500 cycles after memory returned its credits",
+                          threshold, u_score.performed(seq[0]) ? "closed" : "still open",
+                          u_score.performed(seq[1]) ? "sent" : "not sent",
+                          u_score.record_taken_at(seq[2]) >= 0 ? "completed" : "not completed"));
+    drain(4000, "a held line behind a release and a blocked FADD");
+    check(u_fabric.peek_word(fadd.addr) === u_score.model_word(fadd.addr),
+          $sformatf("threshold %0d: FADD word holds %h, expected %h", threshold, u_fabric.peek_word(fadd.addr),
+                    u_score.model_word(fadd.addr)));
+    if (merge_first)
+      check(u_score.merged_requests > merged_before,
+            $sformatf("threshold %0d: the second write to A did not merge, so A was not held open", threshold));
+    reg_write(REG_CTRL, 32'd2, 2'd0);
+  endtask
+
   task automatic test_conflicts();
     int slice;
     int set;
@@ -1248,6 +1361,12 @@ module aoe_tb;
     for (int s = 0; s < 4; s++) merge_stream(s, 12 + s);
     merge_pair(0, 1, 12);
     reg_write(REG_CTRL, 32'd2, 2'd0);
+
+    // a held line closes while a header behind it is blocked on a release that waits for it
+    held_close_under_block(2, 3, 0, 10);
+    held_close_under_block(2, 3, 0, 0);
+    held_close_under_block(3, 2, 1, 10);
+    held_close_under_block(15, 1, 1, 0);
 
     reg_read(REG_SLICE + 8'(2 * slice + 1), blocks);
     check(blocks[15:0] != 0, $sformatf("SLICE_BLOCKS of slice %0d did not move after conflicts in one set", slice));
@@ -1343,6 +1462,65 @@ module aoe_tb;
     drain(8000, "operands close to the old word");
   endtask
 
+  // A CAS whose data beat is taken 2, 4 or 20 beats ahead of its header, the other beats being
+  // those of later writes. The lanes that the address does not select hold the opposite outcome.
+  task automatic cas_beats_ahead();
+    int ahead[3];
+    ahead = '{2, 4, 20};
+    u_fabric.configure(2, 15, 1, 3);
+    for (int round = 0; round < 6; round++) begin
+      op_t cas;
+      op_t writes[20];
+      logic [48:0] addr;
+      logic [63:0] old;
+      logic [127:0] record;
+      bit equal;
+      int count;
+      /* verilator unroll_disable */
+      drain(2000, "writes before a CAS with its beat ahead");
+      count = ahead[round / 2];
+      equal = round % 2 == 0;
+      addr = word_of(line_in(round % 4), pick(0, 7));
+      old = random64();
+      u_fabric.poke_word(addr, old);
+      u_score.poke_word(addr, old);
+      cas = atomic_op(CAS, round, addr, random64(), equal ? old : ~old, 0);
+      for (int w = 0; w < 8; w++)
+        if (w != int'(addr[2:0])) cas.data[64*w +: 64] = equal ? old ^ (64'd1 << w) : old;
+      cas.mask = random_mask();
+      u_score.start_log();
+
+      queue_beat_ahead(cas);
+      for (int i = 1; i < count; i++) begin
+        /* verilator unroll_disable */
+        writes[i] = write_op(round, word_of(line_in(i % 4), pick(0, 7)), random_mask());
+        queue_beat_ahead(writes[i]);
+      end
+      while (u_link.beats_waiting() > 0) @(posedge clk);
+      wait_cycles(3 * (round % 3));
+      add(cas);
+      send_lanes(0, 4'b0001, 1);
+      for (int i = 1; i < count; i++) begin
+        /* verilator unroll_disable */
+        add(writes[i]);
+        if (staged == 4 || i == count - 1) send_lanes(0, 4'((1 << staged) - 1), 1);
+      end
+      drain(2000, "CAS with its beat ahead");
+
+      check(u_fabric.peek_word(addr) === (equal ? cas.operand : old),
+            $sformatf("CAS %0s, its beat %0d beats ahead: word holds %h, expected %h", equal ? "equal" : "unequal",
+                      count, u_fabric.peek_word(addr), equal ? cas.operand : old));
+      check(u_score.logged(round) == 1, $sformatf("CAS with its beat %0d beats ahead returned %0d records", count,
+                                                  u_score.logged(round)));
+      if (u_score.logged(round) == 1) begin
+        record = u_score.logged_record(round, 0);
+        check(record[63:0] === old && record[78] === !equal,
+              $sformatf("CAS %0s, its beat %0d beats ahead: record %h, result %h and cas_fail %b expected",
+                        equal ? "equal" : "unequal", count, record, old, !equal));
+      end
+    end
+  endtask
+
   // run 5: atomics at their value limits
   task automatic test_atomics();
     logic [63:0] limits[5];
@@ -1391,6 +1569,7 @@ module aoe_tb;
 
     close_operands();
     cas_queue();
+    cas_beats_ahead();
     u_fabric.configure(20, 90, 1, 3);
     atomic_flood(48);
     drain(8000, "atomics flooding every slice");
@@ -1505,6 +1684,74 @@ module aoe_tb;
     tests_done++;
   endtask
 
+  // SWAP X in slice 0 has its read data back while memory holds its credits and three writes wait
+  // ahead of its write-back in slice 0's queue. Write Y goes to the idle slice 1 only once X's
+  // record has been taken, so X's write-back must reach mem_req before Y's write.
+  task automatic write_back_before_record();
+    logic [45:0] x_line;
+    int x_seq;
+    int y_seq;
+    int queued[3];
+    int waited;
+    bit early;
+    bit stuck;
+    u_sink.configure(READY_ALWAYS, 0, 0, 0, seed);
+    reg_write(REG_CTRL, 32'd0, 2'd0);
+    drain(4000, "traffic before a record held behind its write-back");
+    wait_cycles(20);
+    u_fabric.configure(60, 70, 1, 3);
+    u_fabric.hold(1);
+    x_line = line_in(0);
+    x_seq = u_score.op_count();
+    send_one(atomic_op(SWAP, 3, word_of(x_line, pick(0, 7)), random64(), 64'd0, 0), 0);
+    wait_requests(1, 100);
+
+    // writes in slices 2 and 3 use up the memory credits, then three wait in slice 0
+    for (int i = 0; i < 4; i++) begin
+      /* verilator unroll_disable */
+      for (int k = 0; k < 4; k++) add(write_op(8 + k, word_of(line_in(2 + k % 2), pick(0, 7)), random_mask()));
+      send(0);
+    end
+    wait_requests(15, 200);
+    wait_link(100);
+    for (int k = 0; k < 3; k++) begin
+      queued[k] = u_score.op_count() + k;
+      add(write_op(12, word_of(line_in(0), pick(0, 7)), random_mask()));
+    end
+    send(0);
+
+    // a record that comes now has left ahead of its write-back
+    waited = 0;
+    while (u_score.record_taken_at(x_seq) < 0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    early = u_score.record_taken_at(x_seq) >= 0;
+    stuck = u_score.read_back(x_seq);
+    for (int k = 0; k < 3; k++) stuck = stuck && !u_score.performed(queued[k]);
+    check(stuck, "SWAP's read data not back, or slice 0's writes sent, while memory held its credits");
+    if (!early) begin
+      u_fabric.hold(0);
+      waited = 0;
+      while (u_score.record_taken_at(x_seq) < 0 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    check(u_score.record_taken_at(x_seq) >= 0, "no record for the SWAP 2000 cycles after memory returned its credits");
+
+    y_seq = u_score.op_count();
+    send_one(write_op(13, word_of(line_in(1), pick(0, 7)), random_mask()), 0);
+    u_fabric.hold(0);
+    drain(4000, "a record held behind its write-back");
+    reg_write(REG_CTRL, 32'd2, 2'd0);
+    check(u_score.write_request_at(x_seq) >= 0 && u_score.write_request_at(y_seq) > u_score.write_request_at(x_seq),
+          $sformatf("SWAP's write-back on mem_req in cycle %0d, the write sent after its record in cycle %0d%0s",
+                    u_score.write_request_at(x_seq), u_score.write_request_at(y_seq),
+                    early ? " (record taken while memory held its credits)" : ""));
+    u_fabric.configure(2, 10, 1, 3);
+  endtask
+
   // run 7: back-pressure on every channel
   task automatic test_backpressure();
     op_t ops[140];
@@ -1547,6 +1794,8 @@ module aoe_tb;
     u_sink.configure(READY_STRETCHES, 0, 150, 12, seed);
     drain(12000, "completions held back");
 
+    write_back_before_record();
+
     // memory credits withheld, then returned late, with every channel stalling
     u_sink.configure(READY_RANDOM, 40, 0, 0, seed);
     u_link.configure(20, 20, seed);
@@ -1563,6 +1812,99 @@ module aoe_tb;
     u_fabric.configure(2, 10, 1, 3);
     check_counters();
     tests_done++;
+  endtask
+
+  // Four WRITE headers in one beat with only the first data beat sent, and an FADD whose read is
+  // still in the fabric, are cut by rst_n. The link drops the beats it has not sent and the fabric
+  // its requests and read data, so the traffic after the reset must come out exactly right.
+  task automatic reset_between_header_and_beat();
+    logic [45:0] lines[4];
+    logic [48:0] fadd_addr;
+    logic [48:0] cas_addr[2];
+    logic [63:0] cas_old[2];
+    logic [63:0] cas_operand[2];
+    op_t op;
+    int waited;
+    int headers_before;
+    int beats_before;
+    drain(3000, "traffic before a reset between header and beat");
+    u_fabric.configure(150, 160, 1, 6);
+    fadd_addr = word_of(line_in(1), pick(0, 7));
+    u_fabric.poke_word(fadd_addr, 64'h100);
+    u_score.poke_word(fadd_addr, 64'h100);
+    for (int k = 0; k < 2; k++) begin
+      cas_addr[k] = word_of(line_in(2 + k), pick(0, 7));
+      cas_old[k] = random64();
+      cas_operand[k] = random64();
+      u_fabric.poke_word(cas_addr[k], cas_old[k]);
+      u_score.poke_word(cas_addr[k], cas_old[k]);
+    end
+
+    send_one(atomic_op(FADD, 2, fadd_addr, 64'd5, 64'd0, 0), 0);
+    waited = 0;
+    while (u_fabric.reads_waiting() == 0 && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = line_in(i);
+      op = write_op(3, word_of(lines[i], pick(0, 7)), random_mask());
+      op.mode = WITH;
+      add(op);
+    end
+    headers_before = u_link.headers_taken;
+    beats_before = u_link.beats_taken;
+    queue_lanes(0, 4'b1111, 0, 1);
+    waited = 0;
+    while ((u_link.headers_taken == headers_before || u_link.beats_taken == beats_before) && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(3);
+    check(u_link.headers_taken == headers_before + 1 && u_link.beats_taken == beats_before + 1
+          && u_link.beats_waiting() == 0,
+          $sformatf("before the reset the link sent %0d header beats and %0d data beats, one of each expected",
+                    u_link.headers_taken - headers_before, u_link.beats_taken - beats_before));
+    check(u_fabric.reads_waiting() > 0, "no read of the FADD in the fabric at the reset");
+
+    assert_reset();
+    repeat (3) @(posedge clk);
+    assert_reset();
+
+    // offered from the third edge of the reset on, and taken only after it
+    for (int i = 0; i < 4; i++) begin
+      /* verilator unroll_disable */
+      op = write_op(4, word_of(lines[i], pick(0, 7)), random_mask());
+      op.mode = i % 2 == 0 ? AHEAD : WITH;
+      add(op);
+    end
+    send(0);
+    add(atomic_op(FADD, 5, fadd_addr, 64'd7, 64'd0, 0));
+    add(atomic_op(CAS, 6, cas_addr[0], cas_operand[0], cas_old[0], 0));
+    add(atomic_op(CAS, 6, cas_addr[1], cas_operand[1], ~cas_old[1], 0));
+    add(write_op(4, word_of(lines[0], pick(0, 7)), random_mask()));
+    send(0);
+    #(100.0);
+    check(u_link.headers_taken == 0 && u_link.beats_taken == 0,
+          $sformatf("%0d header beats and %0d data beats taken while the clk domain was in reset", u_link.headers_taken,
+                    u_link.beats_taken));
+    release_reset();
+    wait_ready(200);
+    drain(3000, "traffic after a reset between header and beat");
+
+    check(u_fabric.peek_word(fadd_addr) === 64'h107,
+          $sformatf("FADD after the reset left %h, 107 expected (100 plus 7, the FADD cut by the reset not performed)",
+                    u_fabric.peek_word(fadd_addr)));
+    check(u_fabric.peek_word(cas_addr[0]) === cas_operand[0],
+          $sformatf("equal CAS after the reset left %h, expected %h", u_fabric.peek_word(cas_addr[0]), cas_operand[0]));
+    check(u_fabric.peek_word(cas_addr[1]) === cas_old[1],
+          $sformatf("unequal CAS after the reset left %h, expected %h", u_fabric.peek_word(cas_addr[1]), cas_old[1]));
+    for (int i = 0; i < 4; i++)
+      check(u_fabric.peek_line(lines[i]) === u_score.model_line(lines[i]),
+            $sformatf("line %h after the reset holds %h, expected %h", lines[i], u_fabric.peek_line(lines[i]),
+                      u_score.model_line(lines[i])));
+    u_fabric.configure(2, 25, 1, 6);
   endtask
 
   // run 8: rst_n alone, mid-traffic
@@ -1665,6 +2007,8 @@ module aoe_tb;
       reg_expect(REG_SCRATCH, 32'd0, '1);
       reg_expect(REG_HDR_COUNT, 32'(u_score.headers), '1);
     end
+
+    reset_between_header_and_beat();
 
     // a reset while a line is held open with merges, then merges into a new line after it
     reg_write(REG_CTRL, 32'd15, 2'd0);

@@ -56,8 +56,11 @@ module aoe_tb_scoreboard (
     bit           requested;
     bit           read_sent;
     bit           read_back;
+    bit           offer_checked;
     longint       taken;
     longint       first_request;
+    longint       write_request;
+    longint       record_taken;
   } op_t;
 
   typedef struct {
@@ -73,6 +76,8 @@ module aoe_tb_scoreboard (
   logic [511:0] model_mem[logic [45:0]];
   logic [511:0] seen_mem[logic [45:0]];
   int line_queue[logic [45:0]][$];
+  int last_group[logic [45:0]][$];
+  int last_sizes[logic [45:0]][$];
   int stream_queue[16][$];
   int global_queue[$];
   int record_queue[16][$];
@@ -215,6 +220,19 @@ module aoe_tb_scoreboard (
     return seq < ops.size() && ops[seq].performed;
   endfunction
 
+  function automatic bit read_back(int seq);
+    return seq < ops.size() && ops[seq].read_back;
+  endfunction
+
+  // cycle of the write request that carried the operation, -1 before it
+  function automatic longint write_request_at(int seq);
+    return seq < ops.size() ? ops[seq].write_request : -1;
+  endfunction
+
+  function automatic longint record_taken_at(int seq);
+    return seq < ops.size() ? ops[seq].record_taken : -1;
+  endfunction
+
   function automatic int slice_merges(int slice);
     return merges[slice] & 16'hFFFF;
   endfunction
@@ -286,6 +304,8 @@ module aoe_tb_scoreboard (
   function automatic void on_reset();
     model_mem = seen_mem;
     line_queue.delete();
+    last_group.delete();
+    last_sizes.delete();
     for (int s = 0; s < 16; s++) begin
       stream_queue[s].delete();
       record_queue[s].delete();
@@ -366,8 +386,11 @@ module aoe_tb_scoreboard (
     op.requested = 0;
     op.read_sent = 0;
     op.read_back = 0;
+    op.offer_checked = 0;
     op.taken = cycle;
     op.first_request = -1;
+    op.write_request = -1;
+    op.record_taken = -1;
     op.fence_seq = last_fence;
     op.fence_epoch = fence_count;
     op.acquire_seq = last_acquire[op.stream];
@@ -437,6 +460,7 @@ module aoe_tb_scoreboard (
       return;
     end
     looked_up(seq);
+    last_sizes.delete(line);
     ops[seq].read_sent = 1;
     checks++;
     if (rtag_seq[rtag] != NONE) fail($sformatf("read tag %0d sent again while in use by %s", rtag, describe(rtag_seq[rtag])));
@@ -448,16 +472,36 @@ module aoe_tb_scoreboard (
     if (ops[seq].cas_fail) void'(line_queue[line].pop_front());
   endfunction
 
+  // group sizes, from the head of the queue, whose writes merged in header order give the request
+  function automatic int match_writes(input int queue[$], input logic [511:0] data, input logic [63:0] mask,
+                                      output int sizes[$]);
+    logic [63:0] merged_mask;
+    logic [511:0] merged;
+    op_t first;
+    op_t op;
+    sizes.delete();
+    merged_mask = '0;
+    merged = '0;
+    if (queue.size() > 0) first = ops[queue[0]];
+    for (int k = 0; k < queue.size(); k++) begin
+      op = ops[queue[k]];
+      if (!is_write(op.opcode)) break;
+      if (k > 0 && (op.opcode != WRITE || first.opcode != WRITE || op.stream != first.stream || op.epoch != first.epoch
+                    || op.fence_epoch != first.fence_epoch)) break;
+      merged = merge_bytes(merged, op.data, op.mask);
+      merged_mask = merged_mask | op.mask;
+      if (merged_mask === mask && ((merged ^ data) & expand_mask(mask)) === '0) sizes.push_back(k + 1);
+    end
+    return sizes.size() > 0 ? sizes[sizes.size() - 1] : 0;
+  endfunction
+
   function automatic void take_write(input logic [45:0] line, input logic [511:0] data, input logic [63:0] mask);
     int seq;
     int best;
-    int size;
     int slice;
-    logic [63:0] merged_mask;
-    logic [511:0] merged;
+    int sizes[$];
     logic [511:0] image;
     logic [63:0] word_mask;
-    bit same;
     image = seen_mem.exists(line) ? seen_mem[line] : '0;
     seen_mem[line] = merge_bytes(image, data, mask);
     write_requests++;
@@ -477,36 +521,58 @@ module aoe_tb_scoreboard (
         fail($sformatf("write-back of %s has mask %h value %h, expected mask %h value %h", describe(seq), mask,
                        data[64*ops[seq].word +: 64], word_mask, ops[seq].new_value));
       void'(line_queue[line].pop_front());
+      last_sizes.delete(line);
+      ops[seq].write_request = cycle;
       mark_performed(seq);
       atomics_done++;
       return;
     end
 
     // one write, or writes of one stream and epoch merged in header order
-    best = 0;
-    merged_mask = '0;
-    merged = '0;
-    size = line_queue[line].size();
-    for (int k = 0; k < size; k++) begin
-      op_t op;
-      op = ops[line_queue[line][k]];
-      if (!is_write(op.opcode)) break;
-      if (k > 0 && (op.opcode != WRITE || ops[seq].opcode != WRITE || op.stream != ops[seq].stream
-                    || op.epoch != ops[seq].epoch || op.fence_epoch != ops[seq].fence_epoch)) break;
-      merged = merge_bytes(merged, op.data, op.mask);
-      merged_mask = merged_mask | op.mask;
-      same = merged_mask === mask && ((merged ^ data) & expand_mask(mask)) === '0;
-      if (same) best = k + 1;
+    best = match_writes(line_queue[line], data, mask, sizes);
+
+    // Where a later write repeats the bytes under its mask, the request before could have carried it or
+    // not. The longer reading was taken then; if this request matches only the shorter one, the writes
+    // beyond it go back to the queue.
+    if (best == 0 && last_sizes.exists(line)) begin
+      int taken_before;
+      int shorter;
+      int candidates[$];
+      taken_before = last_group[line].size();
+      foreach (last_sizes[line][i]) begin
+        if (best > 0) break;
+        shorter = last_sizes[line][i];
+        candidates = line_queue[line];
+        for (int k = taken_before - 1; k >= shorter; k--) candidates.push_front(last_group[line][k]);
+        best = match_writes(candidates, data, mask, sizes);
+        if (best > 0) begin
+          for (int k = taken_before - 1; k >= shorter; k--) begin
+            ops[last_group[line][k]].performed = 0;
+            ops[last_group[line][k]].write_request = -1;
+          end
+          line_queue[line] = candidates;
+          merges[slice_of(line)] -= taken_before - shorter;
+          if (shorter == 1) merged_requests--;
+        end
+      end
     end
+    last_sizes.delete(line);
     if (best == 0) begin
       fail($sformatf("write request for line %h (mask %h) matches none of the writes waiting, first %s mask %h",
                      line, mask, describe(seq), ops[seq].mask));
       return;
     end
+    last_group[line].delete();
     for (int k = 0; k < best; k++) begin
       seq = line_queue[line].pop_front();
+      last_group[line].push_back(seq);
       looked_up(seq);
+      ops[seq].write_request = cycle;
       mark_performed(seq);
+    end
+    if (sizes.size() > 1) begin
+      void'(sizes.pop_back());
+      for (int i = sizes.size() - 1; i >= 0; i--) last_sizes[line].push_back(sizes[i]);
     end
     slice = slice_of(line);
     merges[slice] = merges[slice] + best - 1;
@@ -532,6 +598,7 @@ module aoe_tb_scoreboard (
       return;
     end
     seq = record_queue[s].pop_front();
+    ops[seq].record_taken = cycle;
     expected = make_record(is_atomic(ops[seq].opcode) ? ops[seq].old_value : 64'd0, ops[seq].tag, ops[seq].stream,
                            ops[seq].opcode, ops[seq].cas_fail, is_reserved(ops[seq].opcode));
     if (record !== expected) fail($sformatf("record %h, expected %h for %s", record, expected, describe(seq)));
@@ -542,6 +609,28 @@ module aoe_tb_scoreboard (
     barrier = ops[seq].fence_seq;
     if (barrier != NONE && oldest_open() < barrier)
       fail($sformatf("record of %s returned before the fence %0d completed", describe(seq), barrier));
+  endfunction
+
+  // A record may be offered only once its operation is performed: a release or an atomic once its
+  // write request has been on mem_req, in this cycle or before, and a CAS that compared unequal
+  // once its read data has returned. Checked when the record first appears, taken or not.
+  function automatic void offered_record(input logic [127:0] record);
+    int seq;
+    int s;
+    s = record[73:70];
+    if (record_queue[s].size() == 0) return;
+    seq = record_queue[s][0];
+    if (ops[seq].offer_checked || record[69:64] !== ops[seq].tag || record[77:74] !== ops[seq].opcode) return;
+    ops[seq].offer_checked = 1;
+    if (ops[seq].opcode != WRITE_RELEASE && !is_atomic(ops[seq].opcode)) return;
+    checks++;
+    if (ops[seq].cas_fail) begin
+      if (!ops[seq].read_back)
+        fail($sformatf("record of %s on link_cpl before its read data returned", describe(seq)));
+    end else if (ops[seq].write_request < 0) begin
+      fail($sformatf("record of %s on link_cpl before its %0s request was sent on mem_req", describe(seq),
+                     is_atomic(ops[seq].opcode) ? "write-back" : "write"));
+    end
   endfunction
 
   always @(posedge clk) begin
@@ -623,6 +712,10 @@ module aoe_tb_scoreboard (
         beats_seen++;
         bytes_taken += popcount64(link_wr_mask);
       end
+
+      if (link_cpl_valid === 1'b1)
+        for (int lane = 0; lane < 4; lane++)
+          if (link_cpl_rec_valid[lane]) offered_record(link_cpl_data[128*lane +: 128]);
 
       if (link_cpl_valid === 1'b1 && link_cpl_ready)
         for (int lane = 0; lane < 4; lane++)
