@@ -194,7 +194,8 @@ Each was taken to a directed test, an assertion or a run on the design as it sta
        stream, sent after the completion was seen, could reach memory first.
      - serious
      - A command that completes an operation carries cmd_complete, and the top takes the slice's record into the completion
-       buffer only when it executes that command, in the cycle its request leaves on mem_req. The design already did this.
+       buffer only when it executes that command, and the record reaches link_cpl no earlier than the request reaches mem_req.
+       The design already did this.
      - Bench-wide assertion in every run (a release's or an atomic's record appears on link_cpl only after its request
        was on mem_req), and +test=backpressure with a SWAP completed behind a backed-up queue and a write to another slice after it
    * - 26

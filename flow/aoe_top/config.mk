@@ -26,6 +26,9 @@ export PDN_TCL = $(AOE_ROOT)/flow/aoe_top/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.60
 
+# clock tree: a trunk from the clk port balanced to the partitions, trees below its taps
+export PRE_CTS_TCL = $(AOE_ROOT)/flow/aoe_top/pre_cts.tcl
+
 # routing: M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
