@@ -81,8 +81,9 @@ $(1)-images:
 endef
 $(foreach level,$(AOE_LEVELS),$(eval $(call aoe_level_rules,$(level))))
 
-# partition views for the top, one OpenROAD session a corner; AOE_VIEW_SOURCE=3_place gives early
-# views from the placed partition
+# partition views for the top, one OpenROAD session a corner, and the partition's clock insertion,
+# to which the top's trunk is balanced; AOE_VIEW_SOURCE=3_place gives early views from the placed
+# partition, 4_cts the first ones with a tree
 AOE_VIEW_SOURCE ?= 6_final
 AOE_SLICE_VIEWS = $(AOE_BUILD)/aoe_slice/aoe_slice.lef \
 	$(foreach corner,slow typical fast,$(AOE_BUILD)/aoe_slice/aoe_slice_$(corner).lib)
@@ -95,7 +96,10 @@ AOE_VIEW_STAGE_6_final = finish
 aoe_views = $(call aoe_orfs,aoe_slice) $(AOE_VIEW_STAGE_$(AOE_VIEW_SOURCE)) && \
 	$(foreach corner,slow typical fast,$(call aoe_orfs,aoe_slice) run \
 	RUN_SCRIPT=$(AOE_ROOT)/flow/aoe_slice/views.tcl RUN_LOG_NAME_STEM=7_views_$(corner) \
-	AOE_VIEW_CORNER=$(corner) AOE_VIEW_SOURCE=$(AOE_VIEW_SOURCE) SDC_FOR_VIEWS=1 &&) true
+	AOE_VIEW_CORNER=$(corner) AOE_VIEW_SOURCE=$(AOE_VIEW_SOURCE) SDC_FOR_VIEWS=1 &&) \
+	$(foreach corner,slow fast,$(call aoe_orfs,aoe_slice) run \
+	RUN_SCRIPT=$(AOE_ROOT)/flow/hooks/clock_insertion.tcl RUN_LOG_NAME_STEM=7_insertion_$(corner) \
+	AOE_INSERTION_CORNER=$(corner) AOE_INSERTION_SOURCE=$(AOE_BUILD)/aoe_slice/$(AOE_VIEW_SOURCE).odb &&) true
 
 aoe_slice-views: aoe_slice-inputs
 	$(aoe_views)
