@@ -32,3 +32,8 @@ test-model:
 bench: macros
 	signoff run signoff/aoe_slice.toml --only lock,design,bench,mutants
 	signoff run signoff/aoe_top.toml --only lock,design,bench,mutants
+
+# every level from the committed files to GDS, the whole sign-off at both levels and the own checks;
+# it takes hours, so it runs outside CI
+signoff:
+	bash scripts/signoff.sh

@@ -43,8 +43,10 @@ Mutants and coverage
 --------------------
 
 The sign-off command's coverage check passes at both levels (90% of lines and branches).
-Its mutation check passes at both levels (commit 8ebccf4): at aoe_slice 27 of 30 mutants over all modules and
-14 of 20 in control logic are caught, at aoe_top 30 of 30 and 18 of 20.
+Its mutation check passes at both levels. At commit 8ebccf4, aoe_slice caught 27 of 30 mutants over all modules and
+14 of 20 in control logic, and aoe_top 30 of 30 and 18 of 20.
+With the checks of the second review added (commit 6ac289c), aoe_slice caught 26 of 30 and 14 of 20, and aoe_top
+30 of 30 and 17 of 20 (the draw differs from run to run).
 The first draw at aoe_slice caught only 19 of 30, and the conflicts, atomics and reset runs then gained stimulus
 that fills every set and way of every slice under slow memory, uses hold thresholds 8 to 15 and lines of 16 merges,
 keeps all eight atomic entries busy, walks the signed and unsigned limits bit by bit, and resets with a line held open.
@@ -58,9 +60,31 @@ the fourth entry of the open-line list cannot be reached, since every held line 
 the issue index drives cmd_atag of WB and DONE commands, which the top does not read;
 and a release-queue clock gate and the parity flag's reset change nothing that a run can reach.
 
-Not run yet
------------
+At aoe_top one survivor is a weakness of the bench: the mutant that removes the guard against two merge copies
+in consecutive cycles is not caught, although the bench found the defect that the guard fixes.
+No stimulus tried so far (merges in two and more slices, beats sent before, with and after their headers) catches it,
+and a sharper test of that case is still to be written.
 
-Gate-level simulation of the synthesized and final netlists, the scan shift simulation through every chain,
-the four-state Icarus run of the control outputs, and flat timing across the hierarchy come with the first full
-pass to GDS.
+Second review
+-------------
+
+The cases of the second review (Design review chapter, rows 22 to 25) are checked inside the existing runs.
+The conflicts run holds a write open, queues a release of its stream behind it and blocks an FADD on the release's
+entry, at several hold thresholds, and requires all three to finish once memory credits return.
+The atomics run sends CAS beats 2, 4 and 20 beats ahead of their headers, with the unselected lanes set so that a
+wrong lane flips the outcome.
+The reset run resets the block between a header beat of four WRITEs and three of their data beats, with an FADD's
+read left in the fabric, and then checks later traffic exactly.
+A bench-wide assertion in the scoreboard requires that a release's or an atomic's record appears on link_cpl only
+after its request was on mem_req (for an unequal CAS, after its read data returned),
+and the backpressure run completes a SWAP behind a backed-up command queue before writing to another slice.
+Each new check was seen to fail on a copy of the RTL with the matching fault planted
+(closes stopped while a header is blocked, write-backs dropped from mem_req).
+All pass on the design as it stands.
+
+Checks beside sign-off
+----------------------
+
+The scan shift simulation, the four-state reset run, flat timing and flat clock arrival, the SLVT share and the
+partition's utilization are described in the Checks chapter, with the bad inputs that each was seen to fail on.
+Gate-level simulation of the synthesized and final netlists is part of the sign-off command's gatesim check.
