@@ -103,7 +103,7 @@ module aoe_completion (
     end
   end
   assign stage_move = stage_valid & (!output_valid | link_cpl_ready);
-  assign read_fire = head_done & (!stage_valid | stage_move);
+  assign read_fire = head_done & (!stage_valid | !output_valid | link_cpl_ready);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -112,7 +112,7 @@ module aoe_completion (
       output_valid <= 1'b0;
     end else begin
       if (read_fire) begin
-        read_pointer <= read_pointer + 7'd1;
+        read_pointer <= read_pointer_plus;
       end
       stage_valid <= read_fire | (stage_valid & !stage_move);
       output_valid <= stage_move | (output_valid & !link_cpl_ready);
@@ -137,21 +137,15 @@ module aoe_completion (
 
   // entries in use, from allocation until read out
   // The ingress reports its allocations one cycle late and adds them to this count itself.
-  logic [5:0][7:0] in_use_step;
-  logic [7:0]      in_use_next;
+  // Both counts are formed from flops, and link_cpl_ready picks one through the last mux.
+  // The kept nets stop the mapper from folding the late select into the adders.
+  (* keep *) logic [7:0] in_use_stay;
+  (* keep *) logic [7:0] in_use_read;
+  logic [7:0]            in_use_next;
 
-  for (genvar k = 0; k < 6; k++) begin : g_in_use
-    assign in_use_step[k] = in_use + 8'(k) - 8'd1;
-  end
-
-  always_comb begin
-    in_use_next = '0;
-    for (int k = 0; k < 5; k++) begin
-      if (allocated == 3'(k)) begin
-        in_use_next = in_use_next | (read_fire ? in_use_step[k] : in_use_step[k+1]);
-      end
-    end
-  end
+  assign in_use_stay = in_use + {5'd0, allocated};
+  assign in_use_read = in_use + {5'd0, allocated} - 8'd1;
+  assign in_use_next = read_fire ? in_use_read : in_use_stay;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -239,18 +239,16 @@ module aoe_ingress (
     end
   end
 
-  // Each lane's stream is also kept one-hot, with the pairs of lanes that share a stream,
-  // because the stream selects state of all sixteen streams for every lane.
+  // Each lane's stream is also kept one-hot, because the stream selects state of all sixteen
+  // streams for every lane, and so is its word, for the compare word select.
   logic [3:0][15:0] head_stream_hit;
-  logic [3:0][3:0]  head_same_stream;
+  logic [3:0][7:0]  head_word_hit;
 
   always_ff @(posedge clk) begin
     head_steer <= head_steer_next;
     for (int i = 0; i < 4; i++) begin
       head_stream_hit[i] <= 16'd1 << head_steer_next[i].stream;
-      for (int j = 0; j < 4; j++) begin
-        head_same_stream[j][i] <= (head_steer_next[j].stream == head_steer_next[i].stream);
-      end
+      head_word_hit[i] <= 8'd1 << head_steer_next[i].word;
     end
   end
 
@@ -340,12 +338,13 @@ module aoe_ingress (
 
   logic [6:0]      slot_bank [4][32];
   logic [4:0]      bank_read [4];
-  logic [3:0][6:0] bank_head;
+  logic [6:0]      bank_head [4];
   logic [6:0]      beat_write_pointer;
   logic [1:0]      beat_read_low;
   logic [7:0]      beat_count;
   logic [2:0]      beats_taken;
   logic [5:0][7:0] beat_step;
+  logic [3:0]      bank_advance;
 
   // the count after this edge, formed ahead for each number of beats taken
   logic [7:0] beat_count_next;
@@ -364,7 +363,9 @@ module aoe_ingress (
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic [1:0] offset;
+    logic [4:0] second_read;
+    logic       head_write;
+    logic       second_write;
 
     // one gate per entry instead of an enable on each of its flops
     for (genvar row = 0; row < 32; row++) begin : g_row
@@ -385,14 +386,24 @@ module aoe_ingress (
       assign slot_bank[b][row] = slot;
     end
 
-    assign bank_head[b] = slot_bank[b][bank_read[b]];
-    assign offset = 2'(b) - beat_read_low;
+    // head entry of the bank
+    // The head slot stands in a register of its own, loaded from the entry behind it when the
+    // bank advances, so the slot select of the dispatch does not pass the 32-entry read mux.
+    // A slot pushed into the head entry, or into the one behind it as the bank advances,
+    // is taken from the port register in the same cycle.
+    assign second_read = bank_read[b] + 5'd1;
+    assign head_write = beat_push & (beat_write_pointer == {bank_read[b], 2'(b)});
+    assign second_write = beat_push & (beat_write_pointer == {second_read, 2'(b)});
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         bank_read[b] <= '0;
-      end else if ({1'b0, offset} < beats_taken) begin
-        bank_read[b] <= bank_read[b] + 5'd1;
+        bank_head[b] <= '0;
+      end else if (bank_advance[b]) begin
+        bank_read[b] <= second_read;
+        bank_head[b] <= second_write ? beat_held_slot : slot_bank[b][second_read];
+      end else if (head_write) begin
+        bank_head[b] <= beat_held_slot;
       end
     end
   end
@@ -439,57 +450,109 @@ module aoe_ingress (
   // stream state
   logic [15:0][1:0] current_epoch;
   logic [15:0][1:0] releases_outstanding;
-  logic [15:0]      acquire_hold;
-  logic [15:0]      near_full;
+  logic [15:0]      acquire_hold_next;
+  logic [15:0]      near_full_next;
   logic             order_idle;
 
   // what lies ahead of each lane in the same beat
   // A lane can leave only with every pending lane ahead of it, so these counts are also
-  // what leaves ahead of it in the same cycle.
-  logic [3:0][3:0] stream;
-  logic [3:0][1:0] beats_before;
-  logic [3:0][1:0] entries_before;
-  logic [3:0][1:0] releases_before;
-  logic [3:0]      acquire_before;
-  logic [3:0]      slice_before;
-  logic [3:0]      record_before;
-  logic [3:0]      compare_before;
-  logic [3:0]      any_before;
+  // what leaves ahead of it in the same cycle. They are registered with the next head, so the
+  // dispatch starts from flops. Each source of the next head gets its own copy and the late
+  // head select picks one through the last mux. The kept nets hold that order in synthesis.
+  typedef struct packed {
+    logic [1:0] beats;
+    logic [1:0] entries;
+    logic [1:0] releases;
+    logic       acquire;
+    logic       slice;
+    logic       record;
+    logic       compare;
+    logic       any;
+  } ahead_t;
+
+  typedef ahead_t [3:0] ahead_lanes_t;
+
+  function automatic ahead_lanes_t lanes_ahead(input logic [3:0] lanes, input steer_t [3:0] fields);
+    ahead_lanes_t result;
+    for (int i = 0; i < 4; i++) begin
+      logic [2:0] beat_lanes;
+      logic [2:0] entry_lanes;
+      logic [2:0] release_lanes;
+      logic       same_stream;
+      beat_lanes = '0;
+      entry_lanes = '0;
+      release_lanes = '0;
+      result[i] = '0;
+      for (int j = 0; j < i; j++) begin
+        same_stream = (fields[j].stream == fields[i].stream);
+        if (lanes[j]) begin
+          beat_lanes[j] = fields[j].needs_beat;
+          entry_lanes[j] = fields[j].needs_entry;
+          release_lanes[j] = fields[j].write_release & same_stream;
+          result[i].acquire = result[i].acquire | (fields[j].acquire & same_stream);
+          result[i].slice = result[i].slice | (fields[j].to_slice & (fields[j].slice == fields[i].slice));
+          result[i].record = result[i].record | fields[j].fence | fields[j].reserved;
+          result[i].compare = result[i].compare | fields[j].compare;
+          result[i].any = 1'b1;
+        end
+      end
+      result[i].beats = count_three(beat_lanes);
+      result[i].entries = count_three(entry_lanes);
+      result[i].releases = count_three(release_lanes);
+    end
+    return result;
+  endfunction
+
+  ahead_t [3:0]            ahead;
+  ahead_t [3:0]            ahead_next;
+  (* keep *) ahead_t [3:0] ahead_stay;
+  (* keep *) ahead_t [3:0] ahead_other;
+  (* keep *) ahead_t [3:0] ahead_port;
+  logic [3:0][3:0]         stream;
+  logic [3:0][1:0]         beats_before;
+  logic [3:0][1:0]         entries_before;
+  logic [3:0][1:0]         releases_before;
+  logic [3:0]              acquire_before;
+  logic [3:0]              slice_before;
+  logic [3:0]              record_before;
+  logic [3:0]              compare_before;
+  logic [3:0]              any_before;
+
+  assign ahead_stay = lanes_ahead(pending_next, steer);
+  assign ahead_other = lanes_ahead(entry_mask[!head_pointer], other_steer);
+  assign ahead_port = lanes_ahead(link_req_hdr_valid, port_steer);
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      stream[i] = steer[i].stream;
+    if (head_valid & !head_done) begin
+      ahead_next = ahead_stay;
+    end else if (head_valid & entry_valid[!head_pointer]) begin
+      ahead_next = ahead_other;
+    end else if (request_store) begin
+      ahead_next = ahead_port;
+    end else begin
+      ahead_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ahead <= '0;
+    end else begin
+      ahead <= ahead_next;
     end
   end
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic [2:0] beat_lanes;
-      logic [2:0] entry_lanes;
-      logic [2:0] release_lanes;
-      beat_lanes = '0;
-      entry_lanes = '0;
-      release_lanes = '0;
-      acquire_before[i] = 1'b0;
-      slice_before[i] = 1'b0;
-      record_before[i] = 1'b0;
-      compare_before[i] = 1'b0;
-      any_before[i] = 1'b0;
-      for (int j = 0; j < i; j++) begin
-        if (pending[j]) begin
-          beat_lanes[j] = steer[j].needs_beat;
-          entry_lanes[j] = steer[j].needs_entry;
-          release_lanes[j] = steer[j].write_release & head_same_stream[j][i];
-          acquire_before[i] = acquire_before[i] | (steer[j].acquire & head_same_stream[j][i]);
-          slice_before[i] = slice_before[i] | (steer[j].to_slice & (steer[j].slice == steer[i].slice));
-          record_before[i] = record_before[i] | steer[j].fence | steer[j].reserved;
-          compare_before[i] = compare_before[i] | steer[j].compare;
-          any_before[i] = 1'b1;
-        end
-      end
-      beats_before[i] = count_three(beat_lanes);
-      entries_before[i] = count_three(entry_lanes);
-      releases_before[i] = count_three(release_lanes);
+      stream[i] = steer[i].stream;
+      beats_before[i] = ahead[i].beats;
+      entries_before[i] = ahead[i].entries;
+      releases_before[i] = ahead[i].releases;
+      acquire_before[i] = ahead[i].acquire;
+      slice_before[i] = ahead[i].slice;
+      record_before[i] = ahead[i].record;
+      compare_before[i] = ahead[i].compare;
+      any_before[i] = ahead[i].any;
     end
   end
 
@@ -504,23 +567,68 @@ module aoe_ingress (
   // added here; its count then never waits for this cycle's dispatch.
   assign entries_used = cpl_in_use + {5'd0, allocated};
 
+  // the small beat counts that the dispatch compares against, registered with the count
+  // Both outcomes of the link_wr handshake are formed from the count and the beats taken, and
+  // the handshake, which arrives late from the port, picks one through the last mux. The kept
+  // nets stop the mapper from folding it into the compares.
+  logic [3:0]            beat_count_above;
+  logic [3:0]            beat_count_at;
+  (* keep *) logic [7:0] beat_flags_accept;
+  (* keep *) logic [7:0] beat_flags_idle;
+
+  always_comb begin
+    beat_flags_accept = '0;
+    beat_flags_idle = '0;
+    for (int t = 0; t < 5; t++) begin
+      if (beats_taken == 3'(t)) begin
+        for (int k = 0; k < 4; k++) begin
+          beat_flags_accept[k] = (beat_step[t] > 8'(k));
+          beat_flags_accept[4+k] = (beat_step[t] == 8'(k + 1));
+          beat_flags_idle[k] = (beat_step[t+1] > 8'(k));
+          beat_flags_idle[4+k] = (beat_step[t+1] == 8'(k + 1));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_count_above <= '0;
+      beat_count_at <= '0;
+    end else begin
+      {beat_count_at, beat_count_above} <= write_accept ? beat_flags_accept : beat_flags_idle;
+    end
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_room
-    assign beat_ready[k] = (beat_count > 8'(k));
-    assign beat_in_port[k] = beat_held & (beat_count == 8'(k + 1));
-    assign beat_unpushed[k] = beat_push & (beat_count == 8'(k + 1));
+    assign beat_ready[k] = beat_count_above[k];
+    assign beat_in_port[k] = beat_held & beat_count_at[k];
+    assign beat_unpushed[k] = beat_push & beat_count_at[k];
     assign entry_room[k] = (entries_used < 8'(CPL_ENTRIES - k));
   end
 
   // stream state of each lane
+  // The hold and near-full flags of the stream are taken from the order unit's next state
+  // and registered with the next head, so they reach the dispatch straight from flops.
   logic [3:0]      lane_acquire_hold;
   logic [3:0]      lane_near_full;
   logic [3:0][1:0] lane_releases;
   logic [3:0][1:0] lane_current_epoch;
 
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lane_acquire_hold <= '0;
+      lane_near_full <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        lane_acquire_hold[i] <= acquire_hold_next[head_steer_next[i].stream];
+        lane_near_full[i] <= near_full_next[head_steer_next[i].stream];
+      end
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      lane_acquire_hold[i] = |(head_stream_hit[i] & acquire_hold);
-      lane_near_full[i] = |(head_stream_hit[i] & near_full);
       lane_releases[i] = '0;
       lane_current_epoch[i] = '0;
       for (int t = 0; t < 16; t++) begin
@@ -539,9 +647,14 @@ module aoe_ingress (
   logic       record_free;
   logic       compare_taken;
 
+  // The dispatch reads its own copy of the reservation, held inverted so that synthesis keeps
+  // it apart from compare_reserve, which the issue unit and the read port load.
+  logic       compare_open;
+
   // The record register is taken only when empty, so the dispatch does not wait for the
-  // completion unit's port decision; FENCE and reserved headers leave every second cycle.
-  assign record_free = !record_valid;
+  // completion unit's port decision, and FENCE and reserved headers leave every second cycle.
+  // The dispatch reads a copy of the empty state, held inverted to keep it apart from
+  // record_valid, which loads the completion unit's write port.
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -553,7 +666,7 @@ module aoe_ingress (
       if (steer[i].needs_beat & !beat_ready[beats_before[i]]) begin
         lane_ok[i] = 1'b0;
       end
-      if (steer[i].compare & (compare_before[i] | !(from_port[i] | compare_reserve))) begin
+      if (steer[i].compare & (compare_before[i] | (!from_port[i] & compare_open))) begin
         lane_ok[i] = 1'b0;
       end
       if (steer[i].needs_entry & !entry_room[entries_before[i]]) begin
@@ -650,6 +763,18 @@ module aoe_ingress (
   end
 
   assign beats_taken = count_ones(beat_taken_lanes);
+
+  // A bank advances when a dispatched lane takes its head beat. The lanes that leave take the
+  // next beats in order, so this matches the count of beats taken without waiting for it.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_advance[b] = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        bank_advance[b] = bank_advance[b] | (beat_taken_lanes[i] & (beat_read_low + beats_before[i] == 2'(b)));
+      end
+    end
+  end
+
   assign allocate_count = count_ones(entry_taken_lanes);
 
   logic [4:0][6:0] pointer_step;
@@ -710,8 +835,8 @@ module aoe_ingress (
     .written_index        (written_index),
     .current_epoch        (current_epoch),
     .releases_outstanding (releases_outstanding),
-    .acquire_hold         (acquire_hold),
-    .near_full            (near_full),
+    .acquire_hold_next    (acquire_hold_next),
+    .near_full_next       (near_full_next),
     .idle                 (order_idle),
     .ord_drained          (ord_drained)
   );
@@ -724,9 +849,8 @@ module aoe_ingress (
   logic [1:0]  compare_lane_slice;
   logic        compare_lane_port;
   logic [6:0]  compare_lane_slot;
-  logic        compare_pending_next;
   logic [7:0]  compare_select;
-  logic [7:0]  compare_select_next;
+  logic        compare_pending_next;
   logic        compare_valid;
   logic [1:0]  compare_slice;
   logic        compare_port;
@@ -738,12 +862,14 @@ module aoe_ingress (
     compare_lane_slice = '0;
     compare_lane_port = 1'b0;
     compare_lane_slot = '0;
+    compare_select = '0;
     for (int i = 0; i < 4; i++) begin
       compare_first[i] = pending[i] & steer[i].compare & !compare_before[i];
       if (compare_first[i]) begin
-        compare_lane_slice = steer[i].slice;
-        compare_lane_port = from_port[i];
-        compare_lane_slot = lane_slot[i];
+        compare_lane_slice = compare_lane_slice | steer[i].slice;
+        compare_lane_port = compare_lane_port | from_port[i];
+        compare_lane_slot = compare_lane_slot | lane_slot[i];
+        compare_select = compare_select | head_word_hit[i];
       end
     end
   end
@@ -751,72 +877,57 @@ module aoe_ingress (
   assign compare_taken = |(dispatch & compare_first);
   assign compare_slot = compare_lane_slot;
 
-  // The word of the next head's first CAS is found a cycle ahead and kept one-hot, because it
-  // selects across the whole port register. A head that stays keeps its first CAS unless that
-  // one leaves, and then the second one follows, since two never leave together; so the
-  // dispatch only picks among words formed from registers.
-  logic [7:0] second_select;
-  logic       second_pending;
-  logic [7:0] other_select;
-  logic       other_pending;
-  logic [7:0] port_select;
-  logic       port_pending;
+  // The reservation for the next cycle is decided from the head that stays, the other entry
+  // or the port, whichever is the head after this edge. A head that stays keeps its first
+  // CAS unless that one leaves, and then the second one follows, since two never leave together.
+  logic second_pending;
+  logic other_pending;
+  logic port_pending;
 
   always_comb begin
-    second_select = '0;
     second_pending = 1'b0;
-    other_select = '0;
     other_pending = 1'b0;
-    port_select = '0;
     port_pending = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      if (pending[i] & steer[i].compare & compare_before[i] & !second_pending) begin
-        second_select = 8'd1 << steer[i].word;
-        second_pending = 1'b1;
-      end
-      if (entry_mask[!head_pointer][i] & other_steer[i].compare & !other_pending) begin
-        other_select = 8'd1 << other_steer[i].word;
-        other_pending = 1'b1;
-      end
-      if (link_req_hdr_valid[i] & port_steer[i].compare & !port_pending) begin
-        port_select = 8'd1 << port_steer[i].word;
-        port_pending = 1'b1;
-      end
+      second_pending = second_pending | (pending[i] & steer[i].compare & compare_before[i]);
+      other_pending = other_pending | (entry_mask[!head_pointer][i] & other_steer[i].compare);
+      port_pending = port_pending | (link_req_hdr_valid[i] & port_steer[i].compare);
     end
   end
 
   always_comb begin
     if (head_valid & !head_done) begin
-      compare_select_next = compare_taken ? second_select : compare_select;
       compare_pending_next = compare_taken ? second_pending : (|compare_first);
     end else if (head_valid & entry_valid[!head_pointer]) begin
-      compare_select_next = other_select;
       compare_pending_next = other_pending;
     end else if (request_store) begin
-      compare_select_next = port_select;
       compare_pending_next = port_pending;
     end else begin
-      compare_select_next = '0;
       compare_pending_next = 1'b0;
     end
   end
 
   // A reserved cycle that passes without a CAS is followed by a free one, so a CAS held
   // for a long time costs the issue unit at most every second cycle.
+  logic reserve_next;
+
+  assign reserve_next = compare_pending_next & !(compare_reserve & !compare_taken);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       compare_reserve <= 1'b0;
+      compare_open <= 1'b1;
       compare_valid <= 1'b0;
       compare_free_valid <= 1'b0;
     end else begin
-      compare_reserve <= compare_pending_next & !(compare_reserve & !compare_taken);
+      compare_reserve <= reserve_next;
+      compare_open <= !reserve_next;
       compare_valid <= compare_taken;
       compare_free_valid <= compare_taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    compare_select <= compare_select_next;
     compare_slice <= compare_lane_slice;
     compare_port <= compare_lane_port;
     macro_select <= compare_lane_port ? 8'd0 : compare_select;
@@ -879,9 +990,11 @@ module aoe_ingress (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       record_valid <= 1'b0;
+      record_free <= 1'b1;
       error_header <= 1'b0;
     end else begin
       record_valid <= record_set | (record_valid & !record_taken);
+      record_free <= !(record_set | (record_valid & !record_taken));
       error_header <= record_error;
     end
   end

@@ -277,8 +277,38 @@ module aoe_issue (
   end
 
   // merge buffer read: the line of a WRITE, the source of a MERGE
+  // The read address is picked apart from the grant, whose net loads the whole command select.
+  // It follows the first slice in turn whose head may read the macros, which is the granted one
+  // whenever the read is enabled. The reservation is left to the port's select.
+  logic [3:0] read_candidate;
+  logic [3:0] read_pick;
+  logic [6:0] read_slot;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      read_candidate[s] = head_valid[s] & needs_macro[s]
+                        & !merge_blocked[s]
+                        & (!needs_request[s] | request_credit_ok)
+                        & (!needs_data[s] | data_credit_ok)
+                        & !hazard[s]
+                        & (!head[s].complete | record_valid[s]);
+    end
+    read_slot = '0;
+    for (int s = 0; s < 4; s++) begin
+      read_pick[s] = read_candidate[s];
+      for (int t = 0; t < 4; t++) begin
+        if (t != s && ahead[t][s] && read_candidate[t]) begin
+          read_pick[s] = 1'b0;
+        end
+      end
+      if (read_pick[s]) begin
+        read_slot = read_slot | (is_merge[s] ? head[s].src_slot : head[s].slot);
+      end
+    end
+  end
+
   assign issue_read = selected_write | selected_merge;
-  assign issue_slot = selected_read_slot;
+  assign issue_slot = read_slot;
   assign merge_start = selected_merge;
   assign merge_start_dest = selected.slot;
 
@@ -447,13 +477,15 @@ module aoe_issue (
   assign write_sent = mem_req_valid & request_record[REQ_WRITE_BIT];
 
   // mem_rd port register and word select
-  // The word is looked up from the tag port ahead of the port register, so the select
-  // after it is a plain one-hot AND-OR.
-  logic         return_valid;
-  logic [4:0]   return_tag;
-  logic [511:0] return_data;
-  logic [7:0]   return_select;
-  logic         return_clk;
+  // The word is looked up in two steps around the port register, because the tag arrives late:
+  // the low tag bits pick one entry of each group of four ahead of the register, and the high
+  // bits pick the group behind it.
+  logic            return_valid;
+  logic [4:0]      return_tag;
+  logic [511:0]    return_data;
+  logic [7:0][2:0] return_group;
+  logic [2:0]      return_word;
+  logic            return_clk;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -465,8 +497,12 @@ module aoe_issue (
 
   always_ff @(posedge clk) begin
     return_tag <= mem_rd_tag;
-    return_select <= 8'd1 << word_table[mem_rd_tag];
+    for (int g = 0; g < 8; g++) begin
+      return_group[g] <= word_table[{3'(g), mem_rd_tag[1:0]}];
+    end
   end
+
+  assign return_word = return_group[return_tag[4:2]];
 
   aoe_icg u_return_icg (
     .clk         (clk),
@@ -485,7 +521,7 @@ module aoe_issue (
   always_comb begin
     rd_data = '0;
     for (int lane = 0; lane < 8; lane++) begin
-      if (return_select[lane]) begin
+      if (return_word == 3'(lane)) begin
         rd_data = rd_data | return_data[64*lane +: 64];
       end
     end

@@ -25,7 +25,11 @@ module aoe_queue #(
   logic [WIDTH-1:0] entry_data [DEPTH];
 
   // an empty queue passes the input straight to its head
-  assign head_valid = !empty | push_valid;
+  // The arbitration reads a copy of the empty flag, held inverted so that synthesis keeps it
+  // apart from empty, which drives every bit of the wide head mux.
+  logic held;
+
+  assign head_valid = held | push_valid;
   assign store = push_valid & !(empty & pop);
   assign take = pop & !empty;
   assign count_next = count + {2'b00, store} - {2'b00, take};
@@ -39,6 +43,7 @@ module aoe_queue #(
       read_pointer <= 4'b0001;
       count <= '0;
       empty <= 1'b1;
+      held <= 1'b0;
       entry_select <= '0;
     end else begin
       if (store) begin
@@ -47,6 +52,7 @@ module aoe_queue #(
       read_pointer <= read_pointer_next;
       count <= count_next;
       empty <= (count_next == 3'd0);
+      held <= (count_next != 3'd0);
       entry_select <= (count_next == 3'd0) ? '0 : read_pointer_next;
     end
   end
@@ -84,7 +90,7 @@ module aoe_queue #(
       head_fast <= next_fast;
     end
 
-    assign head_data[FAST-1:0] = empty ? push_data[FAST-1:0] : head_fast;
+    assign head_data[FAST-1:0] = held ? head_fast : push_data[FAST-1:0];
     assign head_data[WIDTH-1:FAST] = empty ? push_data[WIDTH-1:FAST] : stored_head[WIDTH-1:FAST];
   end else begin : g_slow
     assign head_data = empty ? push_data : stored_head;

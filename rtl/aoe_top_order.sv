@@ -24,8 +24,8 @@ module aoe_top_order (
   // stream state
   output logic [15:0][1:0] current_epoch,
   output logic [15:0][1:0] releases_outstanding,
-  output logic [15:0]      acquire_hold,
-  output logic [15:0]      near_full,
+  output logic [15:0]      acquire_hold_next,
+  output logic [15:0]      near_full_next,
   output logic             idle,
   output logic [63:0]      ord_drained
 );
@@ -51,6 +51,7 @@ module aoe_top_order (
   logic [63:0]        performed_hit;
   logic [3:0][15:0]   lane_stream_hit;
   logic [STREAMS-1:0] stream_zero;
+  logic [STREAMS-1:0] acquire_hold;
 
   // The counters take the dispatched lanes one cycle late to keep the steering path short.
   // The committed epoch lags the current epoch by the same cycle, so an epoch whose last
@@ -129,9 +130,11 @@ module aoe_top_order (
         current_epoch[s] <= current_epoch[s] + release_count;
         committed_epoch <= current_epoch[s];
         releases_outstanding[s] <= releases_outstanding[s] + release_count - {1'b0, release_done};
-        acquire_hold[s] <= acquire_set | (acquire_hold[s] & !(written_valid & (written_index == acquire_index)));
+        acquire_hold[s] <= acquire_hold_next[s];
       end
     end
+
+    assign acquire_hold_next[s] = acquire_set | (acquire_hold[s] & !(written_valid & (written_index == acquire_index)));
 
     always_ff @(posedge clk) begin
       if (acquire_set) begin
@@ -184,16 +187,9 @@ module aoe_top_order (
     assign ord_drained[4*s+3:4*s] = oldest;
 
     // Streams stop taking operations well below the counter range: with the stage and
-    // this register, at most twelve more can arrive after the flag is computed.
+    // the ingress's lane register, at most twelve more can arrive after the flag is computed.
     assign current_high = count[current_epoch[s]][7:4];
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        near_full[s] <= 1'b0;
-      end else begin
-        near_full[s] <= (current_high == 4'hf);
-      end
-    end
+    assign near_full_next[s] = (current_high == 4'hf);
 
     assign stream_zero[s] = (count == '0);
   end
