@@ -52,13 +52,18 @@ AOE_FROM_floorplan = floorplan $(AOE_FROM_place)
 AOE_FROM_synth = synth $(AOE_FROM_floorplan)
 
 .PHONY: macros aoe_slice-views aoe_slice-size check-floorplan aoe_top-check-settings test-macros test-floorplan-check
-.PHONY: $(foreach level,$(AOE_LEVELS),$(addprefix $(level)-,inputs $(AOE_STAGES) global-place images check-floorplan))
+.PHONY: $(foreach level,$(AOE_LEVELS),$(addprefix $(level)-,inputs $(AOE_STAGES) global-place do-route images check-floorplan))
 
 # macro set
 macros: $(AOE_MACRO_VIEWS)
 
 $(AOE_MACRO_VIEWS) &: $(AOE_ROOT)/scripts/make_macros.py
 	$(AOE_PYTHON) $(AOE_ROOT)/scripts/make_macros.py --out $(AOE_MACROS)
+
+# LEVEL-do-route routes from the saved global route to GDS by ORFS's do- targets, which skip the
+# date checks, so nothing before it is redone; AOE_ROUTE_ITERATIONS caps detailed routing for a
+# pass that is judged as it stands
+AOE_DO_route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # stages: LEVEL-STAGE runs up to that stage (global-place stops after global placement and the scan
 # stitch); LEVEL-from-STAGE clears it and the later ones, then runs to AOE_UNTIL (finish)
@@ -73,6 +78,10 @@ $(addprefix $(1)-,$(AOE_STAGES) global-place): $(1)-%: $(1)-inputs
 $(addprefix $(1)-from-,$(AOE_STAGES)): $(1)-from-%: $(1)-inputs
 	$$(call aoe_orfs,$(1)) $$(addprefix clean_,$$(AOE_FROM_$$*))
 	$$(call aoe_orfs,$(1)) $$(or $$(AOE_UNTIL),finish)
+
+$(1)-do-route: $(1)-inputs
+	$$(call aoe_orfs,$(1)) $(AOE_DO_route) \
+		$$(if $$(AOE_ROUTE_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$$(AOE_ROUTE_ITERATIONS))
 
 $(1)-images:
 	$$(foreach stage,$$(AOE_IMAGE_STAGES),test ! -f $(AOE_BUILD)/$(1)/$$(stage).odb || \

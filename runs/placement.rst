@@ -138,3 +138,42 @@ The floorplan and scan check on top-3 passes every item:
   PASS aoe_top pins: 3316 pins on their edges
   PASS aoe_top orientation: 15 macros with their pins toward the logic
   PASS aoe_top chains: 32 chains of 1068 to 1069 flops
+
+aoe_top, timing pass on the RTL (rt-1 to rt-5)
+----------------------------------------------
+
+The three path families of top-3 were taken back into the RTL, one placement at a time, each judged on its slow-corner
+report with placement parasitics and no tree.
+The bank heads of the ingress's slot queue became registers that load from the next entry, so the dispatched slot no
+longer passes the 32-entry read multiplexer behind a heavily loaded flop.
+The compare-word select lost its decode of the port register: the word now comes from one-hot word registers loaded
+with each head.
+The terms that say what lies ahead of a lane, and the stream's acquire and near-full flags, are registered with the next
+head, one copy for each source of that head, and the late head select picks among them last.
+The merge macros' read address follows the first slice in turn whose head may read them, which is the granted one
+whenever the read is enabled, so the grant's buffer tree is off that path.
+The word lookup of mem_rd is split around the port register.
+
+::
+
+  rt-4  setup_wns_ps  +2.8  setup_violations 0
+  rt-5  setup_wns_ps  -4.1  setup_tns_ps -4.5  setup_violations 2
+        link_req_hdr -> steering hash -> slice compare -> ahead register
+
+==== ======================================================== ========= ========= ========== =========
+Run  RTL                                                      WNS (ps)  TNS (ps)  Endpoints  Cells
+==== ======================================================== ========= ========= ========== =========
+top-3 8ebccf4                                                 -77.3     -3,542.9  93         41,662
+rt-1 bank heads, compare words, queue flag, lookup, completion -31.7    -33.7     2          42,020
+rt-2 lookahead and order flags registered, no kept nets       -76.9     -1,738.8  224        43,209
+rt-3 kept candidate nets, merge read address                  -4.3      -4.3      1          43,093
+rt-4 port register split, two-step word lookup                +2.8      0         0          43,407
+rt-5 a copy of record_valid for the dispatch (f1b728f)        -4.1      -4.5      2          43,305
+==== ======================================================== ========= ========= ========== =========
+
+Without the kept nets, synthesis merged the copies back and rt-2 was as bad as top-3.
+The remaining near-critical paths (the steering hash into the lookahead registers, the merge read enable, the slice
+hdr_valid dispatch and the order counters) moved by about 20 ps between placements, so the aim of zero at placement
+is met in one run of two.
+The worst hold before any tree was -9.0 ps at the fast corner (beat mask into the mask macro's write data).
+The bench passed after every change, and the mutation check passed on f1b728f (30 of 30 and 17 of 20 caught).

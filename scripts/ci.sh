@@ -30,8 +30,8 @@ step test-macros make test-macros
 step test-model make test-model
 
 (
-  signoff_step slice-function signoff/aoe_slice.toml --only lock,design,bench,mutants
-  signoff_step top-function signoff/aoe_top.toml --only lock,design,bench,mutants
+  signoff_step slice-function signoff/aoe_slice.toml --only lock,design,bench,coverage,mutants
+  signoff_step top-function signoff/aoe_top.toml --only lock,design,bench,coverage,mutants
 ) &
 
 step slice-global-place make aoe_slice-global-place AOE_THREADS=4

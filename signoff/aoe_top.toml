@@ -1,6 +1,9 @@
 include = "signoff/aoe_top.limits.toml"
 design = "design.json"
 
+# the top reads the four partitions flat, so its tools get twice the time
+patience = 2
+
 [files]
 synth = "build/aoe_top/1_2_yosys.v"
 odb = "build/aoe_top/6_final.odb"

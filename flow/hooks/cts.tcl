@@ -8,6 +8,10 @@ read_sdc $::env(AOE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_min_period
-repair_timing_helper
+# Hold repair can run out of buffers (RSZ-0060) with misses left. The flow then goes on, and the
+# misses stand in the later reports.
+if { [catch { repair_timing_helper -max_buffer_percent 30 } message] } {
+  utl::warn FLW 941 "repair after the tree stopped: $message"
+}
 detailed_placement
 check_placement -verbose

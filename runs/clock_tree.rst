@@ -1,0 +1,81 @@
+Clock trees
+===========
+
+aoe_slice, first tree (slice-2)
+-------------------------------
+
+Commit 6ac289c without the header-buffer change (RTL of 151ee0c), flow of c13d5c3 before its macro buffers.
+The tree builder used BUFx12 on M5 wires, with the eight fakeregfile_32x46 clock pins held off the clock net while the
+tree was built and then hung on the nearest leaf net.
+Timing repair after the tree stopped the run:
+
+::
+
+  [INFO RSZ-0046] Found 7047 endpoints with hold violations.
+  final |  4918 |  +7.9% | -74.256 | -6801.967 | u_lookup.g_open[0].entry[17]$_DFF_P_/SI
+  [ERROR RSZ-0060] Max buffer count reached.
+
+Two causes showed in the expanded clock paths.
+The macros' 16 clock pins had landed on two leaves, one of them 47 um away, and that leaf then drove 214 fF at a
+249 ps slew.
+The clock gates of the four open-line entries hung on the same leaf, so their 268 flops were clocked at 376 ps
+against about 270 ps for the rest, and every scan hop from an open-line flop to a neighbour failed hold.
+Setup failed at the header buffer's clock gates (-118 ps): their enable came from hdr_valid, which arrives with
+the port's 60% budget, and a clock gate is clocked about 110 ps ahead of its flops.
+
+Each macro now gets a BUFx12 of its own beside its clock pins, driven from the net that feeds the nearest leaf buffer
+of the register tree, and the header buffer's gates are enabled from the tail pointer alone (be37c9f),
+since the free entry at the tail may take its input every cycle.
+
+aoe_slice, second tree (slice-3)
+--------------------------------
+
+Commit c13d5c3.
+The flops' arrivals at the slow corner now lie between 250.4 and 289.4 ps (mean 272.5 ps over 6,038 flops,
+flow/hooks/clock_insertion.tcl), and the setup repair after the tree had five endpoints to mend, all clock-gate enables.
+With a hold margin of 20 ps the repair again ran out of buffers at 4,927, nearly all of them on scan inputs
+(QN of one flop straight to SI of the next), so the margin was set to 10 ps, which still covers the 4 to 6 ps by which
+flat timing reads a partition's hold worse than the partition alone.
+
+==================================== ============== ==============
+aoe_slice after the tree              slice-2        slice-3
+==================================== ============== ==============
+Flop arrival, slow (ps)               up to 376      250.4 to 289.4
+Setup WNS after repair (ps)           -14.1          +1.2
+Hold endpoints before repair          7,047 (20 ps)  5,525 (10 ps)
+Hold buffers                          4,918, stopped 3,526
+Area added by repair                  7.9%           8.9%
+==================================== ============== ==============
+
+Global routing of slice-3 had no overflow (M2 50%, M3 55% and M4 35% of the derated tracks used), and
+after its repair the flow reported a setup slack of +0.2 ps at the slow corner, with 230 more hold buffers.
+
+aoe_top, trunk
+--------------
+
+The top's tree is a trunk of five BUFx16f from the clk pin at the southwest corner along the south channel to the gap
+between merge macros nearest the spine's centre, and up to a hub in the middle channel.
+The hub drives a BUFx24 in each side channel, which feeds the clk pins of the two partitions on that side,
+and two nodes that feed one tap for each quadrant and kind of sink (flops, and clock gates by fanout).
+Each tap is delayed so that its latency meets the partitions' clk pin arrival plus the partition's own insertion,
+and the tree builder is given only the tap nets, ring_clk and the gates' outputs (flow/aoe_top/pre_cts.tcl).
+
+On the placed top of 8ebccf4 with the partition views of slice-3's tree, at the slow corner with placement
+parasitics, the arrivals were:
+
+================================= ============ ============
+Arrival of clk (ps)               Slow         Fast
+================================= ============ ============
+Top flops and macro clock pins    495 to 590   305 to 362
+Partition clk pins                248 to 251   165 to 168
+Partition flops                   499 to 541   306 to 340
+Insertion, through the hierarchy  589.7        362.0
+Skew, through the hierarchy       94.8         57.5
+================================= ============ ============
+
+Both bounds (595 ps and 100 ps) are met by about 5 ps, which leaves little for routing.
+The latencies below each kind of tap are constants measured on this floorplan, so the balance drifts when the
+netlist changes.
+The repair after the tree left setup at -20.5 ps (16 endpoints, in the ingress) and added 8,019 hold buffers.
+A view written before the partition's tree shows about 1 pF on its clk pin, which delayed the partitions' pins to
+1.8 ns and the whole top with them, so the top is built only from views of a partition with its tree.

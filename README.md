@@ -42,7 +42,7 @@ Open items stand in signoff/pending with their figures.
     make ci
 
 `.ci/run` installs what the checks use and runs it.
-It runs the macro-set link test, the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the aoe_slice flow through global placement with `signoff run --early` on its database, the top's synthesis with `signoff run --early` on its netlist, and the floorplan and scan check with its bad inputs.
+It runs the macro-set link test, the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the aoe_slice flow through global placement with `signoff run --early` on its database, the top's synthesis with `signoff run --early` on its netlist, and the floorplan and scan check with its bad inputs.
 It ends on one line, `N passed, M failed`.
 
 ## Tools
