@@ -128,7 +128,31 @@ def read_def(path):
         pins[name.group(1).replace("\\", "")] = {
             "layer": layer.group(1) if layer else None,
             "at": (int(place.group(1)) / units, int(place.group(2)) / units) if place else None}
-    return {"die": die, "rows": rows, "components": components, "pins": pins}
+    stripes = []
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    for layer, width, x1, y1, x2, y2 in re.findall(
+            r"(?:ROUTED|NEW) (\w+) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)",
+            section.group(1) if section else ""):
+        x2 = x1 if x2 == "*" else x2
+        y2 = y1 if y2 == "*" else y2
+        stripes.append({"layer": layer, "width": int(width) / units,
+                        "from": (int(x1) / units, int(y1) / units), "to": (int(x2) / units, int(y2) / units)})
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "stripes": stripes}
+
+
+def on_stripe(pin, stripes):
+    # a supply stripe of the pin's layer that runs within 0.5 um of the pin, across its track
+    x, y = pin["at"]
+    for stripe in stripes:
+        if stripe["layer"] != pin["layer"]:
+            continue
+        (x1, y1), (x2, y2) = stripe["from"], stripe["to"]
+        reach = stripe["width"] / 2 + 0.1
+        if y1 == y2 and min(x1, x2) - 0.5 <= x <= max(x1, x2) + 0.5 and abs(y - y1) < reach:
+            return True
+        if x1 == x2 and min(y1, y2) - 0.5 <= y <= max(y1, y2) + 0.5 and abs(x - x1) < reach:
+            return True
+    return False
 
 
 def box(component, masters):
@@ -252,9 +276,12 @@ def check_pins(level, layout):
                 wrong.append(f"{name} has no edge")
             elif edge_of(pin["at"], die) != wanted:
                 wrong.append(f"{name} on {edge_of(pin['at'], die)}, not {wanted}")
+    for name, pin in pins.items():
+        if on_stripe(pin, layout.get("stripes", [])):
+            wrong.append(f"{name} on a supply stripe of {pin['layer']}")
     if wrong:
         raise Failed(f"{len(wrong)} pins out of place, such as {wrong[:4]}")
-    return f"{len(pins)} pins on their edges"
+    return f"{len(pins)} pins on their edges, clear of the supply stripes"
 
 
 def check_orientation(level, layout, masters):

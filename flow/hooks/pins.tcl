@@ -66,13 +66,49 @@ proc aoe_place_edge { edge from to layers names } {
     set last($layer_name) -1000000
   }
 
+  # tracks of each layer within the span, less those that a supply strap running to this edge
+  # would short (aoe_pin_keepout: first strap, pitch and height of each strap pair, in um)
+  global aoe_pin_keepout
+  if { $to - $from < 0.5 } {
+    set from [expr { $from - 0.25 }]
+    set to [expr { $to + 0.25 }]
+  }
+  foreach layer_name $layers {
+    set free($layer_name) {}
+    set first [expr { int(ceil(($from * $units - $origin($layer_name)) / double($step($layer_name)))) }]
+    set final [expr { int(floor(($to * $units - $origin($layer_name)) / double($step($layer_name)))) }]
+    for { set track $first } { $track <= $final } { incr track } {
+      set along [expr { double($origin($layer_name) + $track * $step($layer_name)) / $units }]
+      if { [info exists aoe_pin_keepout($layer_name)] && $edge in {east west} } {
+        lassign $aoe_pin_keepout($layer_name) strap strap_pitch strap_height
+        set clear [expr { 2 * double($step($layer_name)) / $units }]
+        set offset [expr { fmod($along - $strap + $clear, $strap_pitch) }]
+        if { $offset < 0 } {
+          set offset [expr { $offset + $strap_pitch }]
+        }
+        if { $offset < $strap_height + 2 * $clear } {
+          continue
+        }
+      }
+      lappend free($layer_name) $track
+    }
+  }
+
+  # even spread over the span, each pin on the first free track of its layer from its target on
   set pitch [expr { ($to - $from) / double($count) }]
   set index 0
   foreach name $names {
     set layer_name [lindex $layers [expr { $index % [llength $layers] }]]
     set target [expr { round(($from + ($index + 0.5) * $pitch) * $units) }]
-    set track [expr { round(double($target - $origin($layer_name)) / $step($layer_name)) }]
-    if { $track < $last($layer_name) + 2 } {
+    set wanted [expr { max(round(double($target - $origin($layer_name)) / $step($layer_name)), $last($layer_name) + 2) }]
+    set track ""
+    foreach candidate $free($layer_name) {
+      if { $candidate >= $wanted } {
+        set track $candidate
+        break
+      }
+    }
+    if { $track eq "" } {
       utl::error FLW 901 "$edge edge, $from to $to um: no room for $name on $layer_name ($count pins)"
     }
     set last($layer_name) $track

@@ -15,6 +15,7 @@ settings="--level aoe_top --settings-only --partition-config $root/flow/aoe_slic
 cases=(
   "slice|none|$slice --def $here/slice.def --chains $here/slice_chains.json"
   "pin on the north edge|pins|$slice --def $here/pin_north.def --chains $here/slice_chains.json"
+  "pin on a supply stripe|pins|$slice --def $here/pin_on_stripe.def --chains $here/slice_chains.json"
   "macro not flipped|orientation|$slice --def $here/macro_unflipped.def --chains $here/slice_chains.json"
   "row in a macro halo|keepouts|$slice --def $here/row_in_halo.def --chains $here/slice_chains.json"
   "half the logic|utilization|$slice --def $here/utilization_low.def --chains $here/slice_chains.json"
