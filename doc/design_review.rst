@@ -5,7 +5,7 @@ Before design work began, independent readers who were given only the requiremen
 tried to break the plan by taking concrete cases through it step by step.
 Each fault they could demonstrate is listed here with the case that shows it, the change made to the plan,
 and where it is checked.
-Runs marked "to come" need a database that does not exist yet.
+Runs that need a routed database say so where they have not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -74,14 +74,17 @@ Runs marked "to come" need a database that does not exist yet.
      - serious
      - The spine is widened to 100 um with the merge macros in a single row of mirrored pairs,
        and the edge pins on M5 and M7 spread across the spine and both its channels. The die becomes about 310 x 165 um.
-     - Floorplan check in CI, placement run of aoe_top (runs/placement.rst); pin placement report to come
+     - Floorplan check in CI, placement run of aoe_top (runs/placement.rst). The floorplan check's pin item passes on
+       every top placement; the top's global route (top-6, runs/routing.rst) overflowed in the south channel, not at the pins
    * - 9
      - The clock pin at the southwest corner fell inside a partition.
        Above a partition the top may use only M7, whose tracks run north to south, so the clock could not reach the spine.
      - serious
      - clk and rst_n travel from the corner to the root in a plain channel along the south edge,
        and that route is included in the 595 ps insertion.
-     - Clock tree run with the flat insertion and skew script (to come)
+     - Clock tree run top-4 (runs/clock_tree.rst): the trunk from the corner along the south channel gave 589.7 ps insertion
+       and 94.8 ps skew through the hierarchy with placement parasitics. The flat script has not judged it yet, since no
+       level has parasitics from routing
    * - 10
      - The top came out of reset holding full header credits while the partitions were still in reset,
        and the first header was written into a slice input register that was being cleared.
@@ -122,7 +125,7 @@ Runs marked "to come" need a database that does not exist yet.
        would use most of the top's share by themselves.
      - minor
      - The limit is divided as 0.5% in a partition, which takes its supply over its M6 pins, and 2.5% at the top.
-     - Signoff ir at both levels (to come), with the activity of +test=workload
+     - Signoff ir at both levels, with the activity of +test=workload: not run yet, since neither level has a routed database
    * - 17
      - The fakeregfile Verilog models in the kit have wrong ports and combine writes by OR, so simulations with them prove nothing.
      - minor

@@ -220,6 +220,39 @@ It rests on assumed power and is an estimate until signoff's ir check runs on th
 The worst points were the completion and merge macros.
 With the mesh at 1.6 um and 12 um and one pad point a bump the same load dropped 5.4%.
 
+Clock tree
+~~~~~~~~~~
+
+The partitions build their own trees, BUFx12 on M5 wires, with the fakeregfile clock pins held off the net while the
+tree is built and then fed by a buffer of their own beside a leaf of the register tree.
+The top builds a trunk that feeds the partitions and the top's own trees (flow/aoe_top/pre_cts.tcl).
+It starts at the clk pin at the southwest corner and runs east along the south channel to the gap between merge
+macros nearest the spine's centre, climbs that gap to the middle channel and ends in a hub at the spine's centre,
+with a BUFx16f at least every 80 um.
+The hub drives a BUFx24 in each side channel, level with it, and each of these drives the clk pins of the two
+partitions on its side, so the four pins see the same path.
+The hub also drives a node for each half of the core, which feeds one tap for each quadrant and kind of sink.
+
+============= ================================================ ===================
+Kind          Sinks                                            Latency below tap
+============= ================================================ ===================
+registers     flops and latches on clk, macro clock pins       170 ps
+small gates   clock gates with up to 32 flops                  210 ps
+gates         clock gates with 33 to 120 flops                 195 ps
+large gates   clock gates with 121 to 300 flops                215 ps
+huge gates    clock gates with more than 300 flops             185 ps
+============= ================================================ ===================
+
+The trunk is balanced before the trees are built.
+A partition's flops are taken at its clk pin's arrival plus the partition's own insertion, which
+flow/hooks/clock_insertion.tcl measures on the partition's tree (the mean late arrival at the slow corner).
+Each tap is delayed until its arrival plus the latency of its kind meets that time, by common BUFx4 stages ahead of
+the later side and BUFx2 stages ahead of each tap.
+The latencies were measured below the taps of this floorplan and must be measured again when the netlist changes.
+The tree builder is given only the tap nets, ring_clk and the clock gates' outputs, so it leaves the trunk alone.
+A partition view written before the partition's tree shows about 1 pF on clk, so the top is built only from views of a
+partition with its tree.
+
 Flow
 ----
 

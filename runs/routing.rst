@@ -1,0 +1,96 @@
+Routing
+=======
+
+aoe_slice, first detailed route (slice-3)
+-----------------------------------------
+
+Commit c13d5c3 (RTL of be37c9f), eight threads on a machine shared with other runs.
+Global routing had no overflow and ended with a setup slack of +0.2 ps at the slow corner.
+Detailed routing was stopped by hand in its seventh pass, after 2 h 50 min, because the count of violations had
+stopped falling:
+
+========= =========== ===============
+Pass      Violations  Elapsed
+========= =========== ===============
+0         14,827      41 min
+1         3,141       43 min
+2         2,664       40 min
+3         259         about 27 min
+4         94          a few minutes
+5, 6      85, 85      2 min each
+========= =========== ===============
+
+The report of the fifth pass put all 85 on M6 at the east edge, where the pins are:
+
+::
+
+  violation type: Short
+    srcs: net:cpl_record[8] net:VSS
+    bbox = (102.3730, 31.3600) - (102.3820, 31.3920) on Layer M6
+  Viol/Layer     M2   M3   M5   M6
+  Metal Spacing   0    1    2   48
+  Short           0    0    0   19
+  eolKeepOut      0    0    0   14
+
+The partition's M6 straps run to the die edge as its supply pins, a VSS and a VDD strap every 4.32 um from 0.896 um,
+and the pin script spread the M6 pins evenly without regard to them, so 71 of them sat on a strap.
+No pass of the router can mend that.
+The pin script now keeps M6 pins two tracks clear of every strap pair, and the floorplan check fails a pin on a
+supply stripe of its own layer (71 pins on the old database, none on the new floorplan, 6e3f735).
+
+The first three passes took about five hours of processor time each.
+The likely cause is the power grid: the M5 straps at 1.08 um, which the drop budget asked for, join the M2 rails
+through a via stack at every crossing, about 27,000 stacks whose M3 and M4 landings crowd the lower layers
+(the first pass's violations were mostly M3 spacing, 2,794 of 14,827).
+That pitch is to be set again from the measured power, together with the drop, in the next pass.
+The routing was not completed, so the partition has no GDS from this run, and no sign-off run was made on it.
+
+aoe_slice with its pins clear of the straps (slice-4)
+-----------------------------------------------------
+
+Commit 6e3f735, from the floorplan on, with the synthesized netlist of slice-3.
+The floorplan check passed every item, pins included.
+After the tree, hold repair inserted 5,720 buffers (+8.5% area), and global routing again had no overflow:
+
+::
+
+  Layer   Resource   Demand   Usage (%)   Total Overflow
+  M2      160922     79722    49.54%      0
+  M3      199378     107849   54.09%      0
+  M4      171576     60553    35.29%      0
+  M5      138236     28485    20.61%      0
+  M6      125300     18769    14.98%      0
+  [INFO FLW-0009] Clock clk slack 4.520
+
+The database then held 28,688 cells.
+Its detailed route was started from the saved global route (make aoe_slice-do-route) and had not finished when
+these records were written.
+
+aoe_top on the frozen RTL (top-6)
+---------------------------------
+
+Commit 21e43e2, RTL f1b728f, six threads.
+After the trunk and the trees, the repair left setup at -94.0 ps on five endpoints, all at u_slice0/scan_in[0]:
+a scan path, which the flow times at the functional period because its SDC leaves scan_en free
+(sign-off holds scan_en low in func, where the path does not exist).
+Hold repair inserted 15,917 buffers (+2.7% area) and still left -40.5 ps at the fast corner, on scan inputs of
+u_ingress.beat_data, which shows how far the top's own flops spread behind the trunk (495 to 590 ps in top-4).
+
+Global routing did not converge.
+Its congestion reports counted 538 overflowing edges (1,148 tracks over) after five extra passes and 2,854 edges
+(3,526 tracks) after 25; the run was stopped in its second round of extra passes.
+Nearly all of the overflow lies in the south channel east of the spine, under u_slice1 (x 200 to 260 um, y 0 to 40 um),
+where the placer had put part of the issue unit's mem_rd return logic, and along the east die edge beside u_slice1:
+
+::
+
+  violation type: Horizontal congestion
+    srcs: net:mem_rd_data[442] net:mem_rd_data[438] ... net:clknet_2_2__leaf_u_issue.return_clk ...
+    comment: capacity:17 usage:19 overflow:2
+    bbox = (220.5900, 3.4200) - (221.1600, 3.9900)
+
+A channel 10 um high under a partition, whose M2, M4 and M6 are blocked, has few horizontal tracks, and logic placed
+there must reach the spine through it.
+The next run keeps the placer out of the channels with blockages, as the floorplan intends them for the trunk and
+the partitions' pins, and leaves the spine's logic in the spine.
+No detailed route was started.

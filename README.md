@@ -4,38 +4,49 @@ Sanukite-AOE is the remote atomic and ordering engine that stands in front of th
 It steers request headers from the link to four lookup slices, checks each header against the lines that have an update in flight, merges plain writes, performs 64-bit atomics next to memory, keeps release, acquire and fence order for 16 streams, and returns completions in order per stream.
 It is built on ASAP7 at 1.0625 GHz (clk, 0.941 ns) as one hardened partition, aoe_slice, placed four times, and a top, aoe_top, with 43 fakeregfile macros.
 
-![aoe_top after detailed placement (run top-3)](runs/aoe_top_place.png)
+![aoe_top after its clock tree (run top-6, commit 21e43e2)](runs/aoe_top_cts.png)
 
 The specification is in doc/ (reStructuredText; doc/interface.rst gives every port, format, register and ordering rule).
 
 ## Status
 
-The design is **not signed off**.
-Both levels are placed from the full-size RTL at 0.941 ns, and the bench passes with the three figures at their targets.
-aoe_top misses the placed-timing bound (its link_req decode ahead of the port register), and its own logic is more than twice
-the planned size; both stand in signoff/pending and runs/placement.rst.
-Clock trees, routing, GDS and the whole sign-off run are still to come, and RTL freeze has not been declared.
-The partition's placement is from commit 151ee0c and the top's latest from 8ebccf4, which is also the RTL that CI checks.
+The design is **not signed off**, and neither level has a GDS yet.
+The RTL is frozen at commit **f1b728f** (below).
+Both levels have clock trees.
+The partition routes globally without overflow, but its first detailed route was stopped after seven passes on
+85 faults at its M6 pins; their cause is fixed in the pin script (6e3f735), and the detailed route with that fix had not
+finished when this was written.
+The top's global route does not converge (congestion in the south channel east of the spine), so it has no detailed route.
+So no `signoff run` of a whole level has been made, and the checks that need a routed database
+(flat timing, flat clock arrival, scan shift on the routed netlist, utilization of the routed partition) have not run.
+The figures below name their runs; the records are in runs/.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Write throughput | at least 64 B a cycle | 64.0 (bench_write_bytes_per_cycle) | signoff bench, both levels | 8ebccf4 |
-| Lookups | at least 4 a cycle | 4.0 (bench_lookups_per_cycle) | signoff bench | 8ebccf4 |
-| Header to memory request | at most 7 cycles | 7 (bench_latency_cycles) | signoff bench | 8ebccf4 |
-| Mutants caught, all / control | 85% / 70% | both passed; survivors listed in the run's notes | signoff mutants in CI | 8ebccf4 |
-| Coverage, lines and branches | 90% | passed at both levels | signoff coverage | 9185c2e |
-| aoe_slice cells, first synthesis | planned 21,000 | 21,005 at RQ_DEPTH 24 | runs/synthesis.rst | 76a3b48 |
-| aoe_top own cells, first synthesis | planned 17,000 | 41,647, over the plan (port registers, issue queues, epoch counters); the size check allows 51,000 | runs/placement.rst, top-3 | 8ebccf4 |
-| Outline at 54% | partition about 95 x 72 um, die about 310 x 165 um | 102.7 x 78.0 um, 326.4 x 176.9 um | runs/synthesis.rst | 9e2c174 |
-| Placed setup, slow corner | WNS no worse than -47 ps | aoe_slice +66.4 ps; aoe_top **-77.3 ps** (missed; -52.0 and -88.7 ps in earlier runs) | runs/placement.rst, top-3 | 151ee0c, 8ebccf4 |
-| Partition utilization at placement | 54% at the start | 55.2% | slice-1 | 151ee0c |
-| Scan chains | 32, balanced within two flops | 32 chains of 1,068 to 1,069 flops (8 segments of 754 to 755 in each partition), floorplan check passed | top-3, slice-1 | 8ebccf4, 151ee0c |
-| Clock insertion and skew | 595 ps, 100 ps | not measured: no clock tree yet | | |
-| SLVT share | at most 28% of cells | not measured at a final netlist | | |
+| Write throughput | at least 64 B a cycle | 64.0 (bench_write_bytes_per_cycle) | signoff bench, both levels | f1b728f |
+| Lookups | at least 4 a cycle | 4.0 (bench_lookups_per_cycle) | signoff bench | f1b728f |
+| Header to memory request | at most 7 cycles | 7 (bench_latency_cycles) | signoff bench | f1b728f |
+| Mutants caught, all / control | 85% / 70% | aoe_slice 26 of 30 and 14 of 20 (at the bar); aoe_top 30 of 30 and 17 of 20 | signoff mutants | 6ac289c, f1b728f |
+| Coverage, lines and branches | 90% | passed at both levels (in CI from now on) | signoff coverage | f1b728f |
+| aoe_top own cells, synthesis | planned 17,000 | 43,305, over the plan; the size check allows 51,000 | rt-5, runs/placement.rst | f1b728f |
+| Outline at 54% | partition about 95 x 72 um, die about 310 x 165 um | 102.654 x 78.030 um, 326.430 x 176.850 um | runs/synthesis.rst | 9e2c174 |
+| Placed setup, slow corner | WNS no worse than -47 ps | aoe_slice +66.4 ps (slice-1); aoe_top -4.1 ps (rt-5; +2.8 ps in rt-4) | runs/placement.rst | 151ee0c, f1b728f |
+| Clock insertion and skew, through the hierarchy | 595 ps, 100 ps | 589.7 ps and 94.8 ps at the slow corner after the tree, with placement parasitics (partition flops 250.4 to 289.4 ps behind its pin) | runs/clock_tree.rst | 68c2885 on 8ebccf4 |
+| Routing | no overflow, no violation | aoe_slice: no global overflow, detailed route stopped at 85 violations (slice-3); aoe_top: global route did not converge, 2,854 overflowing edges after 25 extra passes, in the south channel east of the spine (top-6) | runs/routing.rst | c13d5c3, 21e43e2 |
+| Four-state reset run | no control output unknown after reset | passed: 0 of 1,801 samples of 9 control outputs unknown | make check-x-reset | f1b728f |
+| SLVT share | at most 28% of cells | 9.8% flat after the tree (aoe_slice 11.2%, aoe_top 7.5%), not a final netlist | make check-slvt CHECK_STAGE=4_cts on slice-4 and top-6 | 6e3f735, 21e43e2 |
 | Static IR drop | 3% per rail (0.5% partition, 2.5% top) | not measured; estimates only, doc/floorplan.rst | | |
-| Hold at FF, DRC, LVS, antennas, gate-level simulation, equivalence | clean | not run | | |
+| Hold at FF, DRC, LVS, antennas, gate-level simulation, equivalence, power | clean | not run: no routed database | | |
 
 Open items stand in signoff/pending with their figures.
+
+### RTL freeze
+
+The RTL is frozen at commit f1b728f, with the outlines that 54% partition utilization gives:
+aoe_slice 102.654 x 78.030 um and aoe_top 326.430 x 176.850 um.
+The last changes before the freeze came from the runs of this pass: the header buffer's clock-gate enable
+(be37c9f, from the partition's tree) and the top's timing fixes (f1b728f, from the placement reports of top-3).
+A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
 ## Test command
 
@@ -47,7 +58,7 @@ It ends on one line, `N passed, M failed`.
 
 ## Tools
 
-The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and Debian's rumur for `make model`.
+The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD, OpenSTA (sta) and Yosys (read_slang), Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and Debian's rumur for `make model`.
 
 ## Layout of the repository
 
@@ -60,9 +71,9 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | tests/cases/ | directed bench cases (generated by model/gen_cases.py), floorplan-check and macro-link test inputs |
 | flow/ | ORFS configuration by level, floorplan, pin, macro, power-grid and scan scripts, SDC by mode |
 | signoff/ | sign-off configurations, locked limits, pending list |
-| scripts/ | macro-set builder, floorplan and scan check, CI steps |
+| scripts/ | macro-set builder, floorplan and scan check, the own checks beside sign-off, CI and sign-off steps |
 | runs/ | run table, run records and layout pictures |
-| doc/ | specification, interface, partition, models, constraints, floorplan, review table, integration notes |
+| doc/ | specification, interface, partition, models, constraints, floorplan, verification, own checks, review table, integration notes |
 
 ## Make targets
 
@@ -74,3 +85,6 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | make model, make model-findings | the Murphi models, and their broken variants that must fail |
 | make test-model | the reference model's tests |
 | make bench, make ci | function checks, and the CI steps |
+| make LEVEL-do-route | detailed route to GDS from the saved global route, redoing nothing before it (AOE_ROUTE_ITERATIONS caps the router's passes) |
+| make checks, make test-checks | the own checks beside sign-off (scan shift, four-state reset, flat timing and clock arrival, SLVT share, utilization), and their bad inputs |
+| make signoff | both levels from the committed files to GDS, the partition's views, `signoff run` at both levels and the own checks; hours, outside CI |

@@ -1,6 +1,6 @@
 # Runs
 
-One row for each run that decided something. Timing is at placement with ideal clocks, read by `make LEVEL-report-place` (slow corner for setup, fast corner for hold); no run has reached global routing yet, so overflow and DRC are not measured.
+One row for each run that decided something. Timing at placement is with ideal clocks, read by `make LEVEL-report-place` (slow corner for setup, fast corner for hold); after the tree and at global route it is the flow's own report with placement or global-route parasitics. No run has a finished detailed route, so DRC is not measured.
 
 | Run | Level | Commit | Stage reached | WNS (ps) | TNS (ps) | Hold WNS (ps) | Overflow | DRC | Area | Record |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -11,4 +11,12 @@ One row for each run that decided something. Timing is at placement with ideal c
 | top-2 | aoe_top | fd2f3ae | detailed placement | -88.7 | -3,606.0 | -7.9 | not run | not run | 326.4 x 176.9 um, 33.1% of the core in cells | placement.rst |
 | top-3 | aoe_top | 8ebccf4 | detailed placement | -77.3 | -3,542.9 | -0.4 | not run | not run | 326.4 x 176.9 um, 33.1% | placement.rst |
 
-Pictures: aoe_slice_place.png (slice-1) and aoe_top_place.png (top-3).
+| rt-1 to rt-5 | aoe_top | f1b728f (rt-5) | detailed placement | -31.7 to +2.8; -4.1 at rt-5 | -4.5 at rt-5 | -9.0 | not run | not run | 43,305 cells at synthesis | placement.rst |
+| slice-2 | aoe_slice | 151ee0c RTL, flow before the macro buffers | clock tree, repair stopped (RSZ-0060) | -14.1 | | -74.3 after 4,918 buffers | not run | not run | | clock_tree.rst |
+| slice-3 | aoe_slice | c13d5c3 (RTL be37c9f) | detailed route, stopped in pass 7 | +0.2 at global route | 0 | met with 10 ps margin | none | 85 router violations, M6 pins on straps | 3,526 + 230 hold buffers | clock_tree.rst, routing.rst |
+| top-4 | aoe_top | 68c2885 trunk on the 8ebccf4 netlist | clock tree | -20.5 | -144.7 | -11.0 (slow), -6.6 (fast) after 8,019 buffers | not run | not run | 589.7 ps insertion, 94.8 ps skew | clock_tree.rst |
+| top-5 | aoe_top | 68c2885 (RTL 8ebccf4) | clock tree, repair stopped (RSZ-0060) | -73.3 | -114.9 | -84.2 after 10,277 buffers | not run | not run | | clock_tree.rst |
+| slice-4 | aoe_slice | 6e3f735 (pins clear of the straps) | global route; detailed route running when recorded | +4.5 at global route | | met with 10 ps margin, 5,720 hold buffers | none | not run | floorplan check passed | routing.rst |
+| top-6 | aoe_top | 21e43e2 (frozen RTL f1b728f) | global route, not converged | -94.0 after the tree (scan_in of u_slice0, a scan path timed at the functional period) | -119.2 | -40.5 after 15,917 buffers | 2,854 edges after 25 extra passes | not run | | routing.rst |
+
+Pictures: aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree) and aoe_top_cts.png (top-6 after the tree).
