@@ -4,7 +4,7 @@ Routing
 aoe_slice, first detailed route (slice-3)
 -----------------------------------------
 
-Commit c13d5c3 (RTL of be37c9f), eight threads on a machine shared with other runs.
+Commit c13d5c3 (RTL of be37c9f), eight threads on a machine busy with other runs.
 Global routing had no overflow and ended with a setup slack of +0.2 ps at the slow corner.
 Detailed routing was stopped by hand in its seventh pass, after 2 h 50 min, because the count of violations had
 stopped falling:
