@@ -182,9 +182,9 @@ bound, a top without its clock buffer, and no parasitics.
 Results on the placed databases
 -------------------------------
 
-No routed database exists yet, so the checks were run on the placed ones: netlists written from
-build/aoe_top/3_place.odb and from the partition's 3_place.odb that the top was built against, the two chain lists
-of that build, and the synthesized netlists for the reset check.
+No routed database exists yet, so the checks were run on the placed ones: netlists written from the top's
+placement top-3 (commit 8ebccf4) and the partition's placement slice-1 (151ee0c) that it was built against,
+the two chain lists of that build, and the synthesized netlists for the reset check.
 
 ============= ====== =====================================================================================
 Check         Result Figure
@@ -203,3 +203,7 @@ With the partition placed again and the top not, ``make checks CHECK_STAGE=3_pla
 simulation, because the top's chain list no longer ends in the partition's segments.
 A chain in the real top netlist whose second flop was given the first flop's SI fails the scan check, one flop
 short and with the opposite inversion.
+
+On the frozen RTL (f1b728f), the reset check passed again on the synthesized netlists of both levels
+(0 of 1,801 samples unknown), and the SLVT check on the netlists after the tree (slice-4 and top-6,
+``make check-slvt CHECK_STAGE=4_cts``) read 9.8% flat, 11.2% in the partition and 7.5% in the top.
