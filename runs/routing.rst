@@ -63,8 +63,9 @@ After the tree, hold repair inserted 5,720 buffers (+8.5% area), and global rout
   [INFO FLW-0009] Clock clk slack 4.520
 
 The database then held 28,688 cells.
-Its detailed route was started from the saved global route (make aoe_slice-do-route) and had not finished when
-these records were written.
+Its detailed route was started from the saved global route (make aoe_slice-do-route, ten threads) and had not
+finished when these records were written: the first pass took about 32 minutes and left 14,387 violations,
+about as many as slice-3's first pass (14,827), so the grid's via stacks, not the pins, set the early passes' time.
 
 aoe_top on the frozen RTL (top-6)
 ---------------------------------
