@@ -102,7 +102,19 @@ An early estimate on a placed partition with assumed loads (macros at 1.2 mW eac
 gave 3.0 mV at the macros and 4.0 mV (0.63%) at one 70 uW buffer beside a macro column.
 It rests on assumed power, not on the workload, and is an estimate until signoff's ir check runs on the routed partition.
 The core's M5 straps at 2.16 um gave 9 mV there, and the macro straps at the core pitch gave 7 mV at the macros.
-The pitch is to be set again from the real netlist's power, since the dense M5 takes about a third of the M5 tracks.
+The pitch was set again on the placed partition of the frozen RTL (slice-5), with ``make aoe_slice-grid-estimate``,
+which rebuilds the grid at other core M5 pitches and runs the flow's drop analysis at the typical corner, vectorless
+with 0.2 activity at the inputs and the macros at their Liberty power (84 mW in all, 47 mW of it in the macros):
+
+============= ========== ==========
+M5 pitch, um  VDD drop   VSS drop
+============= ========== ==========
+1.08          0.37%      0.34%
+2.16          0.97%      0.69%
+4.32          1.04%      0.74%
+============= ========== ==========
+
+Only the 1.08 um pitch stays within the 0.5% share, so it stands, with its cost in routing (the routing record of slice-5).
 
 Taps come from the platform's tapcell script (a tap every 25 um in a checkerboard, and tap cells as end caps),
 so the short rows in the macro channels are tapped at both ends.

@@ -51,7 +51,7 @@ AOE_FROM_place = place $(AOE_FROM_cts)
 AOE_FROM_floorplan = floorplan $(AOE_FROM_place)
 AOE_FROM_synth = synth $(AOE_FROM_floorplan)
 
-.PHONY: macros aoe_slice-views aoe_slice-size check-floorplan aoe_top-check-settings test-macros test-floorplan-check
+.PHONY: macros aoe_slice-views aoe_slice-grid-estimate aoe_slice-size check-floorplan aoe_top-check-settings test-macros test-floorplan-check
 .PHONY: $(foreach level,$(AOE_LEVELS),$(addprefix $(level)-,inputs $(AOE_STAGES) global-place do-route images check-floorplan))
 
 # macro set
@@ -82,6 +82,10 @@ $(addprefix $(1)-from-,$(AOE_STAGES)): $(1)-from-%: $(1)-inputs
 $(1)-do-route: $(1)-inputs
 	$$(call aoe_orfs,$(1)) $(AOE_DO_route) \
 		$$(if $$(AOE_ROUTE_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$$(AOE_ROUTE_ITERATIONS))
+
+# one ORFS stage by its do- target, which skips the date checks (aoe_slice-do-5_1_grt)
+$(1)-do-%: $(1)-inputs
+	$$(call aoe_orfs,$(1)) do-$$*
 
 $(1)-images:
 	$$(foreach stage,$$(AOE_IMAGE_STAGES),test ! -f $(AOE_BUILD)/$(1)/$$(stage).odb || \
@@ -155,3 +159,10 @@ $(addsuffix -report-place,$(AOE_LEVELS)): %-report-place:
 
 test-place-checks:
 	bash $(AOE_ROOT)/tests/cases/place_checks/run.sh $(AOE_BUILD)/aoe_slice/3_3_place_gp.odb
+
+# drop estimate of the placed partition at other core M5 pitches, one session a pitch
+AOE_GRID_PITCHES ?= 1.08 2.16 4.32
+aoe_slice-grid-estimate: aoe_slice-inputs
+	$(foreach pitch,$(AOE_GRID_PITCHES),$(call aoe_orfs,aoe_slice) run \
+	RUN_SCRIPT=$(AOE_ROOT)/flow/aoe_slice/grid_estimate.tcl RUN_LOG_NAME_STEM=3_grid_$(pitch) \
+	AOE_GRID_PITCH=$(pitch) &&) true

@@ -21,3 +21,4 @@ export PLACE_DENSITY = 0.64
 # routing: M7 and above belong to the top
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(AOE_ROOT)/flow/aoe_slice/global_route.tcl
