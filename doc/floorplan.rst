@@ -162,8 +162,12 @@ Macros
 The flow finds the eleven fakeregfile_128x64 by master.
 The two whose names contain ``compl`` or ``cpl`` are the completion buffer and the other nine the merge buffer.
 
-The completion macros stand back to back at the middle of the spine, flush with the core's north edge (y 130.8),
+The completion macros stand back to back at the middle of the spine, 4.32 um below the core's north edge,
 the first in R0 with its pins west and the second in MY with its pins east.
+The link pins above them cannot drop through the macros and turn east and west in that gap, which a placement
+blockage keeps free of cells. About 230 pins stand over the pair, half of them on each side, against about
+150 free M4 and M6 tracks in the gap.
+With the pair flush with the edge, global routing of the placed top overflowed on 51 edges, all over the pair.
 
 The merge macros form one row at y 24.528, which leaves 24 um below the row for the issue unit over the memory pins.
 In name order they are placed in pairs back to back, R0 then MY, so that each pair turns its pins outward.

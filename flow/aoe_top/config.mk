@@ -19,6 +19,7 @@ export DIE_AREA = 0 0 326.430 176.850
 export CORE_AREA = 0.54 0.54 325.890 176.310
 export AOE_CHANNEL = 10
 export AOE_MERGE_ROW = 24
+export AOE_COMPLETION_GAP = 4.32
 export FOOTPRINT_TCL = $(AOE_ROOT)/flow/aoe_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(AOE_ROOT)/flow/aoe_top/macros.tcl
 export PDN_TCL = $(AOE_ROOT)/flow/aoe_top/pdn.tcl

@@ -32,6 +32,7 @@ if { [llength $partitions] != 4 } {
   utl::error FLW 931 "expected 4 aoe_slice, found [llength $partitions]: $partitions"
 }
 set master [[$block findInst [lindex $partitions 0]] getMaster]
+set master_slice $master
 set width [expr { double([$master getWidth]) / $units }]
 set height [expr { double([$master getHeight]) / $units }]
 set south_y [aoe_snap_down [expr { $bottom + $channel }] 0.192]
@@ -70,11 +71,20 @@ set master [[$block findInst [lindex $merge 0]] getMaster]
 set width [expr { double([$master getWidth]) / $units }]
 set height [expr { double([$master getHeight]) / $units }]
 
-# completion pair back to back in the middle of the spine, flush with the north edge
+# completion pair back to back in the middle of the spine, below the north edge
 set centre [expr { round(($spine_left + $spine_right) / 2 / 0.054) * 0.054 }]
-set y [aoe_snap_down [expr { $top - $height }] 0.048]
+set gap $::env(AOE_COMPLETION_GAP)
+set y [aoe_snap_down [expr { $top - $gap - $height }] 0.048]
 aoe_place [lindex $completion 0] [expr { $centre - $width }] $y R0
 aoe_place [lindex $completion 1] $centre $y MY
+
+# The link pins above the pair cannot drop through the macros, so they turn east and west in the
+# gap above them, which is kept free of cells.
+set halo 1.0
+lassign [lmap value [list [expr { $centre - $width - $halo }] [expr { $y + $height }] \
+  [expr { $centre + $width + $halo }] $top] { expr { round($value * $units) } }] x1 y1 x2 y2
+odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+puts [format "completion pair at y %.3f, pin escape %.3f um above it" $y [expr { $top - $y - $height }]]
 
 # merge row: pairs back to back with their pins outward, the odd one last; the gaps between the
 # pairs take the pins of both neighbours
@@ -93,3 +103,24 @@ foreach name $merge {
   incr index
 }
 puts "merge row at $y um, gaps of $gap um between the pairs"
+
+# the channels beside the partitions carry the trunk and the partitions' wires to the spine; logic
+# that the placer spreads into them must cross a channel whose partition blocks M2 to M6, so the
+# global placer is kept out of them by soft blockages (buffers of the tree and of the repairs may
+# still stand there). The channels beside the spine stay open for the partitions' pins, and the
+# west end of the middle channel stays open for the ring and scan pins there.
+set partition_width [expr { double([$master_slice getWidth]) / $units }]
+set partition_height [expr { double([$master_slice getHeight]) / $units }]
+set middle_bottom [expr { $south_y + $partition_height }]
+set pin_end [expr { $left + 12 }]
+set channels [list \
+  [list $left $bottom [expr { $left + $partition_width }] $south_y] \
+  [list [expr { $right - $partition_width }] $bottom $right $south_y] \
+  [list $pin_end $middle_bottom [expr { $left + $partition_width }] $north_y] \
+  [list [expr { $right - $partition_width }] $middle_bottom $right $north_y]]
+foreach box $channels {
+  lassign [lmap value $box { expr { round($value * $units) } }] x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $blockage setSoft
+  puts [format "soft placement blockage %.3f %.3f %.3f %.3f" {*}$box]
+}

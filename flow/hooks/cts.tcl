@@ -1,6 +1,11 @@
 # macro clock pins back on the register tree
 source $::env(AOE_ROOT)/flow/hooks/macro_clocks.tcl
 
+# at the top, the taps trimmed to the partitions with the trees built
+if { $::env(AOE_LEVEL) eq "top" } {
+  source $::env(AOE_ROOT)/flow/aoe_top/trim.tcl
+}
+
 # timing repair after the tree against the SDC read again with the tree built, since port
 # budgets follow the tree and SDC_FILE is no longer set at this stage
 set ::clock_tree_built 1
