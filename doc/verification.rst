@@ -25,7 +25,7 @@ Run                       What it covers
 +test=workload            Sustained writes, one 64-byte beat a cycle; FIGURE write_bytes_per_cycle; activity for power
 +test=lookups             Four beats of four headers to four slices on an idle block; FIGURE lookups_per_cycle
 +test=latency             Uncontended write and atomic; FIGURE latency_cycles
-+test=conflicts           Back-to-back headers to one set in both banks, a write behind an atomic, merges under back-pressure
++test=conflicts           Back-to-back headers to one set in both banks, a write behind an atomic, merges under back-pressure, a data beat taken as merge copies start
 +test=atomics             Every atomic at its value limits, CAS equal and unequal, acquire
 +test=ordering            Releases and fences under random memory latency, a data beat ahead of a fence
 +test=backpressure        Every channel and every full structure
@@ -60,10 +60,13 @@ the fourth entry of the open-line list cannot be reached, since every held line 
 the issue index drives cmd_atag of WB and DONE commands, which the top does not read;
 and a release-queue clock gate and the parity flag's reset change nothing that a run can reach.
 
-At aoe_top one survivor is a weakness of the bench: the mutant that removes the guard against two merge copies
-in consecutive cycles is not caught, although the bench found the defect that the guard fixes.
-No stimulus tried so far (merges in two and more slices, beats sent before, with and after their headers) catches it,
-and a sharper test of that case is still to be written.
+At aoe_top the mutant that lets the merge copies of one slice run back to back survived these runs.
+With one slice unguarded, copies can fill at most four cycles in a row (a copy of another slice, then three of that
+slice, which is all that its command credits allow), so the defect needs a data beat that is taken as the first copy
+starts and a write that reads its slot as early as the pipeline allows.
+The conflicts run now builds this case with each slice in turn taking the three copies and the beat at five offsets
+around the first copy, and compares the lines written; it catches the mutant, and aoe_top then catches 30 of 30 and
+18 of 20.
 
 Second review
 -------------

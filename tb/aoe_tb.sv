@@ -1092,6 +1092,76 @@ module aoe_tb;
     drain(4000, "merge pair");
   endtask
 
+  // Slice s holds a line open and takes three merges, a header a cycle, right behind a merge in
+  // slice x, so that merge copies would fill four cycles in a row if nothing kept them apart. The
+  // data beat of a write to slice y comes last and may be taken as the first copy starts, and the
+  // write then reads its slot as early as the pipeline allows. Offset 0 offers that beat with its
+  // header beat, and offset k offers it k - 1 cycles after the header beat is taken.
+  // With the hold threshold at 4 an idle slice sends its first write at once, and the credit that
+  // this write keeps out makes the slice hold its next line open.
+  task automatic merge_race(input int s, input int offset);
+    int x;
+    int y;
+    int merged_before;
+    logic [45:0] lines[5];
+    op_t ops[8];
+    op_t late_write;
+    x = (s + 3) % 4;
+    y = (s + 1) % 4;
+    drain(2000, "traffic before a merge race");
+    merged_before = u_score.merged_requests;
+    for (int k = 0; k < 4; k++) lines[k] = line_in(k % 2 == 0 ? x : s);
+    lines[4] = line_in(y);
+
+    // first writes, lines held open, then the merges, all with their beats ahead
+    ops[0] = write_op(x, word_of(lines[0], pick(0, 7)), random_mask());
+    ops[1] = write_op(s, word_of(lines[1], pick(0, 7)), random_mask());
+    ops[2] = write_op(x, word_of(lines[2], pick(0, 7)), random_mask());
+    ops[3] = write_op(s, word_of(lines[3], pick(0, 7)), random_mask());
+    ops[4] = write_op(x, word_of(lines[2], pick(0, 7)), random_mask());
+    for (int k = 5; k < 8; k++) ops[k] = write_op(s, word_of(lines[3], pick(0, 7)), random_mask());
+    foreach (ops[k]) queue_beat_ahead(ops[k]);
+    while (u_link.beats_waiting() > 0) @(posedge clk);
+    wait_cycles(20);
+
+    // one header beat a cycle
+    add(ops[0]);
+    send_lanes(0, 4'b0001, 1);
+    add(ops[1]);
+    add(ops[2]);
+    send_lanes(0, 4'b0011, 1);
+    for (int k = 3; k < 8; k++) begin
+      /* verilator unroll_disable */
+      add(ops[k]);
+      send_lanes(0, 4'b0001, 1);
+    end
+    late_write = write_op(y, word_of(lines[4], pick(0, 7)), random_mask());
+    late_write.mode = offset == 0 ? WITH : AFTER;
+    late_write.delay = offset == 0 ? 0 : offset - 1;
+    send_one(late_write, 0);
+    drain(2000, "merge race");
+
+    check(u_score.merged_requests >= merged_before + 2,
+          $sformatf("merge race, slice %0d, offset %0d: %0d merged requests, at least two expected", s, offset,
+                    u_score.merged_requests - merged_before));
+    for (int k = 0; k < 5; k++)
+      check(u_fabric.peek_line(lines[k]) === u_score.model_line(lines[k]),
+            $sformatf("merge race, slice %0d, offset %0d: line %h holds %h, expected %h", s, offset, lines[k],
+                      u_fabric.peek_line(lines[k]), u_score.model_line(lines[k])));
+  endtask
+
+  // every slice in the place of s, at five offsets of the last beat
+  task automatic merge_races();
+    reg_write(REG_CTRL, 32'd4, 2'd0);
+    for (int s = 0; s < 4; s++) begin
+      /* verilator unroll_disable */
+      for (int offset = 0; offset < 5; offset++) begin
+        /* verilator unroll_disable */
+        merge_race(s, offset);
+      end
+    end
+  endtask
+
   // groups of 16 writes to a line, back to back in one slice, until its merge counter has
   // passed 2^11; the slices take turns here, and merge_pair runs two at once
   task automatic merge_stream(input int slice, input int stream);
@@ -1360,6 +1430,7 @@ module aoe_tb;
     for (int k = 0; k < 6; k++) open_lines(k % 4, 8 + k);
     for (int s = 0; s < 4; s++) merge_stream(s, 12 + s);
     merge_pair(0, 1, 12);
+    merge_races();
     reg_write(REG_CTRL, 32'd2, 2'd0);
 
     // a held line closes while a header behind it is blocked on a release that waits for it
