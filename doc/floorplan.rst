@@ -164,8 +164,8 @@ The two whose names contain ``compl`` or ``cpl`` are the completion buffer and t
 
 The completion macros stand back to back at the middle of the spine, 4.32 um below the core's north edge,
 the first in R0 with its pins west and the second in MY with its pins east.
-The link pins above them cannot drop through the macros and turn east and west in that gap, which a placement
-blockage keeps free of cells. About 230 pins stand over the pair, half of them on each side, against about
+The link pins above them cannot drop through the macros and turn east and west in that gap, which a soft placement
+blockage keeps free of logic (a hard one would stop the tap cells in its rows). About 230 pins stand over the pair, half of them on each side, against about
 150 free M4 and M6 tracks in the gap.
 With the pair flush with the edge, global routing of the placed top overflowed on 51 edges, all over the pair.
 

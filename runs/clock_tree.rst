@@ -79,3 +79,40 @@ netlist changes.
 The repair after the tree left setup at -20.5 ps (16 endpoints, in the ingress) and added 8,019 hold buffers.
 A view written before the partition's tree shows about 1 pF on its clk pin, which delayed the partitions' pins to
 1.8 ns and the whole top with them, so the top is built only from views of a partition with its tree.
+
+aoe_top, trimmed after the trees (top-7)
+----------------------------------------
+
+Commit 8ae5f7f with the completion pair still at the north edge, frozen RTL, partition views of slice-5's tree
+(mean flop arrival 267.2 ps at the slow corner), six threads.
+On the frozen netlist the trees under the clock gates came out up to 50 ps later than the constant tap latencies
+assumed, and within a tap the gates' trees differed by up to 190 ps, which a delay of the whole tap cannot mend.
+flow/aoe_top/trim.tcl now measures every tap and every gate below it once the trees are built, brings each tap up
+until its latest branch meets the partitions' flops, and puts trim stages (BUFx2) ahead of each gate that is still
+early; the tap constants carry a margin so that taps come out early.
+It added 144 stages:
+
+::
+
+  tap trim: 144 stages; partition flops at 518.9 ps (267.2 inside)
+    clk_tap_1_0_registers            964 sinks, 477.2 to 521.2 ps, mean 517.2 (-1.7)
+    clk_tap_0_1_huge_gates          1164 sinks, 475.1 to 520.3 ps, mean 513.7 (-5.2)
+    clk_tap_1_0_huge_gates          1899 sinks, 348.4 to 540.9 ps, mean 522.3 (+3.4)
+
+Read again at the slow corner with M5 clock wires, every clock pin of clk at the top was within 500 to 560 ps
+(10,089 flops), the 22 macro clock pins within 543 to 556 ps and the 33 lockup latches on clk within 510 to 531 ps,
+against 494 to 537 ps at the partitions' flops.
+The tap figures above count every sink below a tap, some of which are not clock pins of flops.
+
+================================== ============== ==============
+aoe_top after the tree             top-6          top-7
+================================== ============== ==============
+Setup WNS, slow (ps)               -94.0          +0.2
+Hold buffers                       15,917         307
+Hold WNS after repair (ps)         -40.5          +0.8
+Area added by the repair           +2.7%          +2.4%
+================================== ============== ==============
+
+Hold is met but within the 10 ps margin at some endpoints (RSZ-0064).
+The setup figure no longer counts the scan data paths at the functional period, which the flow now leaves to
+sign-off's shift mode.

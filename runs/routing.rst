@@ -95,3 +95,41 @@ there must reach the spine through it.
 The next run keeps the placer out of the channels with blockages, as the floorplan intends them for the trunk and
 the partitions' pins, and leaves the spine's logic in the spine.
 No detailed route was started.
+
+aoe_slice to GDS (slice-5)
+--------------------------
+
+Commit 7c20d3c (frozen RTL), synthesis to GDS on a fresh machine, eight threads for the tree and the routers.
+The grid's pitch was first measured (the Power grid section of the floorplan chapter): only the 1.08 um M5 pitch
+stays within the 0.5% drop share, so the dense grid was kept and its cost taken in routing instead.
+The global router now leaves more of M2 and M3 to the grid's via stacks (flow/aoe_slice/global_route.tcl):
+
+========================== ============== ==============
+Global route               slice-4        slice-5
+========================== ============== ==============
+M2 demand (usage)          79,722 (50%)   61,849 (54%)
+M3 demand (usage)          107,849 (54%)  95,700 (60%)
+M4 to M6 demand            107,807        137,995
+Overflow                   none           none
+clk slack after repair     +4.5 ps        -0.4 ps
+========================== ============== ==============
+
+The usage rises on M2 and M3 because the adjustment takes their capacity down as well.
+Detailed routing finished with no violation in 1 h 16 min (9 h 14 min of processor time):
+
+========= =========== ===============
+Pass      Violations  Elapsed
+========= =========== ===============
+0         12,930      16 min
+1         2,348       21 min
+2         2,027       18 min
+3         122         13 min
+4         29          4 min
+5 to 7    3, 3, 0     4 min
+========= =========== ===============
+
+The first pass took half the time of slice-4's (32 min) and the run a third of slice-3's seven passes.
+The final database holds 57,224 instances, 26,701 of them fill, with 7,547 repair buffers;
+the flow's own drop analysis at the slow corner reads 2.60 mV on VDD and 2.65 mV on VSS (0.41% and 0.42%).
+Its clock insertion, from the routed database with its SPEF, is 262.3 ps at the slow corner
+(238.1 to 280.0 ps over the 6,038 flops) and 151.8 ps at the fast corner, 4.9 ps below the figure after the tree.
