@@ -106,19 +106,23 @@ module aoe_tb_fabric (
 
   function automatic void poke_word(input logic [48:0] addr, input logic [63:0] value);
     logic [511:0] line;
-    line = memory.exists(addr[48:3]) ? memory[addr[48:3]] : '0;
+    line = peek_line(addr[48:3]);
     line[64*addr[2:0] +: 64] = value;
     memory[addr[48:3]] = line;
   endfunction
 
   function automatic logic [63:0] peek_word(logic [48:0] addr);
     logic [511:0] line;
-    line = memory.exists(addr[48:3]) ? memory[addr[48:3]] : '0;
+    line = peek_line(addr[48:3]);
     return line[64*addr[2:0] +: 64];
   endfunction
 
+  // Test exists() in its own statement before reading a line. Verilator reads memory[line] ahead of a
+  // conditional expression, which inserts a missing line with the array's default value, and a
+  // gate-level run fills that default with random data or all ones.
   function automatic logic [511:0] peek_line(logic [45:0] line);
-    return memory.exists(line) ? memory[line] : '0;
+    if (memory.exists(line)) return memory[line];
+    return '0;
   endfunction
 
   function automatic bit first_line(output logic [45:0] line);

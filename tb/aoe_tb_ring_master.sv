@@ -28,6 +28,7 @@ module aoe_tb_ring_master (
   bit busy;
   bit tolerate_cut;
   int reset_edges;
+  bit reset_done;
   int lost;
   int checks;
   int errors;
@@ -38,6 +39,7 @@ module aoe_tb_ring_master (
     busy = 0;
     tolerate_cut = 0;
     reset_edges = 0;
+    reset_done = 0;
     lost = 0;
     checks = 0;
     errors = 0;
@@ -62,6 +64,7 @@ module aoe_tb_ring_master (
     if (!ring_rst_n && reset_edges >= 2) begin
       checks++;
       if (ring_out_valid !== 1'b0) fail("ring_out_valid high while the ring domain is in reset");
+      reset_done = 1;
     end
     reset_edges = ring_rst_n ? 0 : reset_edges + 1;
     if (ring_rst_n) begin
@@ -69,7 +72,9 @@ module aoe_tb_ring_master (
       if ($isunknown(ring_out_valid)) fail("ring_out_valid unknown after ring_rst_n");
     end
 
-    if (ring_out_valid === 1'b1) begin
+    // Frames are collected only once the power-on reset has reached the node. Before that the
+    // synchronizer and ring_out_valid hold whatever the simulator started them with.
+    if (reset_done && ring_out_valid === 1'b1) begin
       if (!in_frame) begin
         in_frame = 1;
         current.bytes = '0;

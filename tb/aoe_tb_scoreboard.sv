@@ -165,10 +165,10 @@ module aoe_tb_scoreboard (
 
   function automatic void poke_word(input logic [48:0] addr, input logic [63:0] value);
     logic [511:0] line;
-    line = model_mem.exists(addr[48:3]) ? model_mem[addr[48:3]] : '0;
+    line = model_line(addr[48:3]);
     line[64*addr[2:0] +: 64] = value;
     model_mem[addr[48:3]] = line;
-    line = seen_mem.exists(addr[48:3]) ? seen_mem[addr[48:3]] : '0;
+    line = seen_line(addr[48:3]);
     line[64*addr[2:0] +: 64] = value;
     seen_mem[addr[48:3]] = line;
   endfunction
@@ -180,18 +180,25 @@ module aoe_tb_scoreboard (
 
   function automatic logic [63:0] seen_word(logic [48:0] addr);
     logic [511:0] line;
-    line = seen_mem.exists(addr[48:3]) ? seen_mem[addr[48:3]] : '0;
+    line = seen_line(addr[48:3]);
     return line[64*addr[2:0] +: 64];
   endfunction
 
   function automatic logic [63:0] model_word(logic [48:0] addr);
     logic [511:0] line;
-    line = model_mem.exists(addr[48:3]) ? model_mem[addr[48:3]] : '0;
+    line = model_line(addr[48:3]);
     return line[64*addr[2:0] +: 64];
   endfunction
 
+  // missing lines read as zero, without an array read that would insert them
   function automatic logic [511:0] model_line(logic [45:0] line);
-    return model_mem.exists(line) ? model_mem[line] : '0;
+    if (model_mem.exists(line)) return model_mem[line];
+    return '0;
+  endfunction
+
+  function automatic logic [511:0] seen_line(logic [45:0] line);
+    if (seen_mem.exists(line)) return seen_mem[line];
+    return '0;
   endfunction
 
   function automatic void start_log();
@@ -287,9 +294,8 @@ module aoe_tb_scoreboard (
       do begin
         lines++;
         checks++;
-        if (model_mem[line] !== (seen_mem.exists(line) ? seen_mem[line] : '0))
-          fail($sformatf("line %h in memory %h, expected %h", line, seen_mem.exists(line) ? seen_mem[line] : '0,
-                         model_mem[line]));
+        if (model_mem[line] !== seen_line(line))
+          fail($sformatf("line %h in memory %h, expected %h", line, seen_line(line), model_mem[line]));
       end while (model_mem.next(line));
     if (seen_mem.first(line))
       do begin
@@ -407,7 +413,7 @@ module aoe_tb_scoreboard (
       end
     end
 
-    line = model_mem.exists(op.line) ? model_mem[op.line] : '0;
+    line = model_line(op.line);
     if (is_write(op.opcode)) begin
       model_mem[op.line] = merge_bytes(line, op.data, op.mask);
       if (op.opcode == WRITE_RELEASE) begin
@@ -502,7 +508,7 @@ module aoe_tb_scoreboard (
     int sizes[$];
     logic [511:0] image;
     logic [63:0] word_mask;
-    image = seen_mem.exists(line) ? seen_mem[line] : '0;
+    image = seen_line(line);
     seen_mem[line] = merge_bytes(image, data, mask);
     write_requests++;
     if (!line_queue.exists(line) || line_queue[line].size() == 0) begin
