@@ -181,16 +181,19 @@ Pins
 ===================================== ====== ==================== ======= ======
 Pins                                  Edge   Span, um             Layers  Count
 ===================================== ====== ==================== ======= ======
-link_req_*, link_wr_*, link_cpl_*     north  x 95.58 to 215.622   M5, M7  1,614
-mem_req_*, mem_wr_*, mem_rd_*         south  x 95.58 to 215.622   M5, M7  1,615
+link_req_*, link_wr_*, link_cpl_*     north  x 103.19 to 223.24   M5, M7  1,614
+mem_req_*, mem_wr_*, mem_rd_*         south  x 108.19 to 218.24   M5, M7  1,615
 ring_*, scan_*                        west   y 83.13 to 91.84     M4, M6  85
 clk, rst_n                            south  x 1.54 to 3.54       M7, M5  2
 ===================================== ====== ==================== ======= ======
 
 clk and rst_n stand at the south end of the south channel, which carries them to the clock root at the spine's southwest corner.
 
-The long edges carry their pins over the spine and its two channels, 120.04 um, so 0.149 um a pin on each layer:
+The link pins run over the spine and its two channels, 120.04 um, so 0.149 um a pin on each layer:
 3.1 M5 tracks (48 nm) or 2.3 M7 tracks (64 nm).
+The memory pins stop 5 um short of the partitions, 110.04 um, so 0.136 um a pin on each layer (2.8 M5 or 2.1 M7 tracks).
+With them over the whole span, global routing overflowed in the southeast corner of the spine, where the pins
+beside u_slice1 can leave only westward, through the end of the south channel.
 At the minimum of two tracks a pin, 807 pins on M7 need 103.3 um, which sets the least span, and so a spine of at least 83.3 um.
 The merge row sets the spine's other bound, 75.24 um of macros and their pin gaps.
 

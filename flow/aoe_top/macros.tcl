@@ -79,11 +79,12 @@ aoe_place [lindex $completion 0] [expr { $centre - $width }] $y R0
 aoe_place [lindex $completion 1] $centre $y MY
 
 # The link pins above the pair cannot drop through the macros, so they turn east and west in the
-# gap above them, which is kept free of cells.
+# gap above them, which the placer leaves to them. The blockage is soft, since the tap cells stand
+# in the gap's rows.
 set halo 1.0
 lassign [lmap value [list [expr { $centre - $width - $halo }] [expr { $y + $height }] \
   [expr { $centre + $width + $halo }] $top] { expr { round($value * $units) } }] x1 y1 x2 y2
-odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+[odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
 puts [format "completion pair at y %.3f, pin escape %.3f um above it" $y [expr { $top - $y - $height }]]
 
 # merge row: pairs back to back with their pins outward, the odd one last; the gaps between the
@@ -124,3 +125,30 @@ foreach box $channels {
   $blockage setSoft
   puts [format "soft placement blockage %.3f %.3f %.3f %.3f" {*}$box]
 }
+
+# The legalizer still spilled the memory return registers from the spine's southeast corner into
+# the channel under the east partition, and global routing then overflowed at that corner. The
+# east half of the south channel carries no trunk, so its rows end at the partition's west edge.
+set channel_start [expr { round(($right - $partition_width) * $units) }]
+set channel_top [expr { round($south_y * $units) }]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] >= $channel_top || [$box xMax] <= $channel_start } {
+    continue
+  }
+  set site [$row getSite]
+  lassign [$row getOrigin] x y
+  set sites [expr { ($channel_start - $x) / [$site getWidth] }]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  if { $sites > 0 } {
+    odb::dbRow_create $block $name $site $x $y $orient $direction $sites $spacing
+  }
+  incr cut
+}
+puts "$cut rows of the south channel end at x [format %.3f [expr { double($channel_start) / $units }]]"
+

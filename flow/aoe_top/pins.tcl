@@ -21,7 +21,11 @@ set spine_left [expr { $left + $partition_width }]
 set spine_right [expr { $width - $left - $partition_width }]
 
 aoe_place_edge north $spine_left $spine_right {M5 M7} [aoe_signal_pins {link_req_* link_wr_* link_cpl_*}]
-aoe_place_edge south $spine_left $spine_right {M5 M7} [aoe_signal_pins {mem_req_* mem_wr_* mem_rd_*}]
+# The memory pins stop 5 um short of the partitions. Pins beside a partition's corner can leave
+# only westward or eastward through the south channel's end, where global routing overflowed.
+set memory_margin 5.0
+aoe_place_edge south [expr { $spine_left + $memory_margin }] [expr { $spine_right - $memory_margin }] {M5 M7} \
+  [aoe_signal_pins {mem_req_* mem_wr_* mem_rd_*}]
 
 set middle_low [expr { $bottom + $channel + $partition_height }]
 set middle_high [expr { $height - $bottom - $partition_height }]

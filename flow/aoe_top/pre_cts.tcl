@@ -33,8 +33,8 @@ if { [file exists $insertion_file] } {
 # measured on the trees of the frozen netlist, with a margin so that every tap comes out early and
 # trim.tcl can bring its branches up to the partitions. Each kind of sink has its own taps: a gated
 # branch carries the gate and a tree whose depth follows the gate's fanout.
-set tap_latency [dict create registers 210.0 small_gates 250.0 gates 235.0 large_gates 265.0 \
-  huge_gates 275.0]
+set tap_latency [dict create registers 210.0 small_gates 245.0 gates 235.0 large_gates 255.0 \
+  huge_gates 260.0]
 set gate_kinds {32 small_gates 120 gates 300 large_gates}
 
 set common_step 28.0

@@ -18,5 +18,7 @@ One row for each run that decided something. Timing at placement is with ideal c
 | top-5 | aoe_top | 68c2885 (RTL 8ebccf4) | clock tree, repair stopped (RSZ-0060) | -73.3 | -114.9 | -84.2 after 10,277 buffers | not run | not run | | clock_tree.rst |
 | slice-4 | aoe_slice | 6e3f735 (pins clear of the straps) | global route; detailed route running when recorded | +4.5 at global route | | met with 10 ps margin, 5,720 hold buffers | none | not run | floorplan check passed | routing.rst |
 | top-6 | aoe_top | 21e43e2 (frozen RTL f1b728f) | global route, not converged | -94.0 after the tree (scan_in of u_slice0, a scan path timed at the functional period) | -119.2 | -40.5 after 15,917 buffers | 2,854 edges after 25 extra passes | not run | | routing.rst |
+| slice-5 | aoe_slice | 7c20d3c (frozen RTL) | GDS | -0.4 at global route; +15.8 at sign-off | | +4.8 at sign-off | none | 0 router violations; signoff drc passed | 57,224 instances with fill; check-utilization 68.5% (bound 70%) | routing.rst, signoff.rst |
+| top-7 | aoe_top | 8ae5f7f, completion pair at the north edge | clock tree; global route tried on its placed database | +0.2 after the tree | | +0.8 after 307 buffers | 67 tracks on 51 edges over the completion pair (placed database, 30 passes) | not run | flops 500 to 560 ps, macros 543 to 556 ps | clock_tree.rst |
 
 Pictures: aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree) and aoe_top_cts.png (top-6 after the tree).
