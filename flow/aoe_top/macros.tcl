@@ -125,30 +125,3 @@ foreach box $channels {
   $blockage setSoft
   puts [format "soft placement blockage %.3f %.3f %.3f %.3f" {*}$box]
 }
-
-# The legalizer still spilled the memory return registers from the spine's southeast corner into
-# the channel under the east partition, and global routing then overflowed at that corner. The
-# east half of the south channel carries no trunk, so its rows end at the partition's west edge.
-set channel_start [expr { round(($right - $partition_width) * $units) }]
-set channel_top [expr { round($south_y * $units) }]
-set cut 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if { [$box yMin] >= $channel_top || [$box xMax] <= $channel_start } {
-    continue
-  }
-  set site [$row getSite]
-  lassign [$row getOrigin] x y
-  set sites [expr { ($channel_start - $x) / [$site getWidth] }]
-  set name [$row getName]
-  set orient [$row getOrient]
-  set direction [$row getDirection]
-  set spacing [$row getSpacing]
-  odb::dbRow_destroy $row
-  if { $sites > 0 } {
-    odb::dbRow_create $block $name $site $x $y $orient $direction $sites $spacing
-  }
-  incr cut
-}
-puts "$cut rows of the south channel end at x [format %.3f [expr { double($channel_start) / $units }]]"
-
