@@ -125,12 +125,14 @@ Runs that need a routed database say so where they have not run yet.
        would use most of the top's share by themselves.
      - minor
      - The limit is divided as 0.5% in a partition, which takes its supply over its M6 pins, and 2.5% at the top.
-     - Signoff ir at both levels, with the activity of +test=workload: not run yet, since neither level has a routed database
+     - Signoff ir at both levels, with the activity of +test=workload: aoe_slice passed on slice-5 (within its 0.5%);
+       aoe_top not run yet
    * - 17
      - The fakeregfile Verilog models in the kit have wrong ports and combine writes by OR, so simulations with them prove nothing.
      - minor
      - The project models the two-port masked macros itself, from the pins in the LEF and Liberty files.
-     - Every bench run, on RTL and netlists
+     - Every bench run, on RTL and netlists: aoe_slice's gatesim passed all 24 runs on slice-5's netlists, after the bench's
+       reads of absent lines were fixed (Sign-off runs record)
    * - 18
      - Unless the hash is a bijection of line bits 7:0 for every tag, two lines with equal tags can fall into one set.
      - minor

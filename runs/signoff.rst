@@ -43,3 +43,20 @@ gatesim failed on every run, 0 of 24, on the synthesized and on the final netlis
 The lines that the netlist writes back are made of the same eight words, as though a store kept its random
 starting content, while equivalence of the same netlist with the RTL passed in the same run.
 This is the first gate-level simulation of the partition; its cause is not yet known and is listed in signoff/pending.
+
+The bench was then fixed (its reads of absent lines went through an associative array's default, which gatesim
+randomises, and its ring master took frames before the power-on reset reached the node; the RTL failed the same way
+from gatesim's random starts). A second run passed gatesim on all 24 runs and failed only on the pending row that
+no longer had anything under it.
+
+aoe_slice, signed off (slice-5)
+-------------------------------
+
+``signoff run signoff/aoe_slice.toml -j 5`` at commit d55f30d, on the same GDS and database:
+
+::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS aoe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The figures are those of the first run above (record within 2%).
