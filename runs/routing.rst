@@ -133,3 +133,42 @@ The final database holds 57,224 instances, 26,701 of them fill, with 7,547 repai
 the flow's own drop analysis at the slow corner reads 2.60 mV on VDD and 2.65 mV on VSS (0.41% and 0.42%).
 Its clock insertion, from the routed database with its SPEF, is 262.3 ps at the slow corner
 (238.1 to 280.0 ps over the 6,038 flops) and 151.8 ps at the fast corner, 4.9 ps below the figure after the tree.
+
+aoe_top with clear channels (top-8, b2 and top-9)
+-------------------------------------------------
+
+The channel blockages of 8ae5f7f took the top's global route from 2,854 overflowing edges (top-6) to 51 edges and
+67 tracks, tried on the placed database of top-7 with 30 extra passes.
+All 51 lay over the completion macros at the north edge, on link_wr_data nets whose pins stood over the macros
+and could not drop through them:
+
+::
+
+  violation type: Horizontal congestion
+    srcs: net:link_wr_data[390] net:link_wr_data[393] ...
+    comment: capacity:24 usage:25 overflow:1
+    bbox = (170.4300, 176.1300) - (171.0000, 176.8500) on Layer -
+
+The completion pair was moved 4.32 um below the north edge, with a soft blockage over the gap (a hard one stopped
+the tap cells in its rows, DPL-0033).
+On that floorplan (top-8, six threads, partition views after its tree) the global route overflowed on 14 tracks,
+all in the spine's southeast corner (x 219 to 223 um, y 0 to 11 um), on mem_rd_data nets whose pins stood beside
+u_slice1 and could leave only westward through the end of the south channel, where the legalizer had also spilled
+part of the return registers.
+A run with congestion allowed then stopped in the incremental route after the repair (GRT-0232), 55 minutes in.
+
+Cutting the south channel's rows under u_slice1 (b2, with the final partition views) made it worse: 590 tracks,
+mostly over u_slice1's southwest corner, where the displaced logic's nets had to cross the partition.
+The cut was withdrawn.
+Instead the memory pins now stop 5 um short of the partitions (2.1 M7 tracks a pin on a layer), and the placed
+top of top-9 (commit 7d8352e) routed globally with no overflow on any layer in a trial route:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              573586        219680           38.30%             0 /  0 /  0
+  M3              735650        326223           44.34%             0 /  0 /  0
+  M4              584302        229193           39.23%             0 /  0 /  0
+  M5              529534        214290           40.47%             0 /  0 /  0
+  M6              407991        157394           38.58%             0 /  0 /  0
+  M7              415631         87937           21.16%             0 /  0 /  0

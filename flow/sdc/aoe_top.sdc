@@ -22,12 +22,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     # paths and repairs their hold.
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # In the flow the scan data paths are timed for hold only. A scan input is selected only while
-    # scan_en is high, which is shift mode, whose clocks have a 10 ns period (aoe_top_shift.sdc,
-    # where sign-off times these paths in full); at the functional period they do not exist. The
-    # scan inputs of the flops exist once the floorplan's scan swap has run, so this holds from the
-    # tree's repair on, where the hook reads this file again.
-    set scan_data_ends [get_pins -quiet -hierarchical {*/SI u_slice*/scan_in*}]
+    # In the flow the scan inputs of the top's flops are timed for hold only. A scan input is
+    # selected only while scan_en is high, which is shift mode, whose clocks have a 10 ns period
+    # (aoe_top_shift.sdc, where sign-off times these paths in full). The partitions' scan_in pins
+    # stay timed, since their Liberty arcs hold whatever scan_en is. The scan inputs exist once
+    # the floorplan's scan swap has run, so this holds from the tree's repair on, where the hook
+    # reads this file again.
+    set scan_data_ends [get_pins -quiet -hierarchical */SI]
     if {[llength $scan_data_ends] > 0} {
         set_false_path -setup -to $scan_data_ends
     }
