@@ -6,6 +6,7 @@ if {![file exists $odb]} {
     exit 1
 }
 read_db $odb
+source [file join [file dirname [info script]] .. flow hooks net_names.tcl]
 file mkdir [file dirname $out]
 
 # physical-only cells have no function, so they stay out of the netlist
