@@ -172,3 +172,23 @@ top of top-9 (commit 7d8352e) routed globally with no overflow on any layer in a
   M5              529534        214290           40.47%             0 /  0 /  0
   M6              407991        157394           38.58%             0 /  0 /  0
   M7              415631         87937           21.16%             0 /  0 /  0
+
+With the trees and the repairs (3,259 hold buffers after the tree, 725 more at global route) top-9 again routed
+globally with no overflow after seven extra passes, at 40.3% of the tracks.
+At the slow corner with global-route parasitics, the top's clock pins lay between 529.2 and 604.5 ps (the 22 macro
+clock pins between 577.0 and 604.5 ps) and the partitions' clk pins at 271.6 to 274.6 ps, so their flops at
+about 510 to 555 ps: 604.5 ps of insertion, over the 595 ps bound, and 94.5 ps of skew.
+The macros come last because their buffers hang on register taps that the trim raised.
+The scan shift check on the global-route netlists of top-9 and slice-5 passed
+(``make check-scan-shift CHECK_STAGE=5_1_grt``):
+
+::
+
+  PASS scan-shift: 32 of 32 chains shift after exactly their length (1071 to 1072 flops) with the expected inversion
+
+Its first attempt stopped in Verilator on 206 nets that had their buffer's name (clk_trim_111 as both net and
+instance), which the netlist writers now rename (3e2c73c).
+
+The detailed route was started from that global route with eight threads.
+Its first pass took 40 minutes and left 34,354 violations, against 12,930 in the partition's; it was still running
+when these records were written, so the top has no GDS and no sign-off run.

@@ -4,39 +4,37 @@ Sanukite-AOE is the remote atomic and ordering engine that stands in front of th
 It steers request headers from the link to four lookup slices, checks each header against the lines that have an update in flight, merges plain writes, performs 64-bit atomics next to memory, keeps release, acquire and fence order for 16 streams, and returns completions in order per stream.
 It is built on ASAP7 at 1.0625 GHz (clk, 0.941 ns) as one hardened partition, aoe_slice, placed four times, and a top, aoe_top, with 43 fakeregfile macros.
 
-![aoe_top after its clock tree (run top-6, commit 21e43e2)](runs/aoe_top_cts.png)
+![aoe_slice routed (run slice-5, commit 7c20d3c)](runs/aoe_slice_final.png)
 
 The specification is in doc/ (reStructuredText; doc/interface.rst gives every port, format, register and ordering rule).
 
 ## Status
 
-The design is **not signed off**, and neither level has a GDS yet.
-The RTL is frozen at commit **f1b728f** (below).
-Both levels have clock trees.
-The partition routes globally without overflow, but its first detailed route was stopped after seven passes on
-85 faults at its M6 pins; their cause is fixed in the pin script (6e3f735), and the detailed route with that fix had not
-finished when this was written.
-The top's global route does not converge (congestion in the south channel east of the spine), so it has no detailed route.
-So no `signoff run` of a whole level has been made, and the checks that need a routed database
-(flat timing, flat clock arrival, scan shift on the routed netlist, utilization of the routed partition) have not run.
+The partition **aoe_slice is signed off**: `signoff run signoff/aoe_slice.toml` ended in SIGNOFF PASS on run slice-5
+(layout of 7c20d3c, sign-off at d55f30d), with GDS, every check in func and shift at both corners, and no open item.
+The top **aoe_top is not signed off** and has no GDS yet: TOP_STATUS
+The RTL is frozen at commit **f1b728f** (below); later commits changed the flow, the bench and the records.
 The figures below name their runs; the records are in runs/.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Write throughput | at least 64 B a cycle | 64.0 (bench_write_bytes_per_cycle) | signoff bench, both levels | f1b728f |
-| Lookups | at least 4 a cycle | 4.0 (bench_lookups_per_cycle) | signoff bench | f1b728f |
-| Header to memory request | at most 7 cycles | 7 (bench_latency_cycles) | signoff bench | f1b728f |
-| Mutants caught, all / control | 85% / 70% | aoe_slice 26 of 30 and 14 of 20 (at the bar); aoe_top 30 of 30 and 17 of 20 | signoff mutants | 6ac289c, f1b728f |
-| Coverage, lines and branches | 90% | passed at both levels (in CI from now on) | signoff coverage | f1b728f |
+| Write throughput | at least 64 B a cycle | 64.0 (bench_write_bytes_per_cycle) | signoff bench, both levels | d55f30d |
+| Lookups | at least 4 a cycle | 4.0 (bench_lookups_per_cycle) | signoff bench | d55f30d |
+| Header to memory request | at most 7 cycles | 7 (bench_latency_cycles) | signoff bench | d55f30d |
+| Mutants caught, all / control | 85% / 70% | aoe_slice 27 of 30 and 15 of 20; aoe_top 30 of 30 and 18 of 20 | signoff mutants | d55f30d, a355f4e |
+| Coverage, lines and branches | 90% | passed at both levels (in CI) | signoff coverage | d55f30d |
 | aoe_top own cells, synthesis | planned 17,000 | 43,305, over the plan; the size check allows 51,000 | rt-5, runs/placement.rst | f1b728f |
 | Outline at 54% | partition about 95 x 72 um, die about 310 x 165 um | 102.654 x 78.030 um, 326.430 x 176.850 um | runs/synthesis.rst | 9e2c174 |
-| Placed setup, slow corner | WNS no worse than -47 ps | aoe_slice +66.4 ps (slice-1); aoe_top -4.1 ps (rt-5; +2.8 ps in rt-4) | runs/placement.rst | 151ee0c, f1b728f |
-| Clock insertion and skew, through the hierarchy | 595 ps, 100 ps | 589.7 ps and 94.8 ps at the slow corner after the tree, with placement parasitics (partition flops 250.4 to 289.4 ps behind its pin) | runs/clock_tree.rst | 68c2885 on 8ebccf4 |
-| Routing | no overflow, no violation | aoe_slice: no global overflow, detailed route stopped at 85 violations (slice-3); aoe_top: global route did not converge, 2,854 overflowing edges after 25 extra passes, in the south channel east of the spine (top-6) | runs/routing.rst | c13d5c3, 21e43e2 |
-| Four-state reset run | no control output unknown after reset | passed: 0 of 1,801 samples of 9 control outputs unknown | make check-x-reset | f1b728f |
+| Partition utilization | at most 70% of the core | 68.5% with macros, 64.9% of the core that the macros leave | make check-utilization, slice-5 | 7c20d3c |
+| Setup and hold, aoe_slice | met at slow and fast, func and shift | setup +15.8 ps, hold +4.8 ps (sign-off, extracted, 5% OCV) | slice-5 | d55f30d |
+| Setup and hold, aoe_top | met | TOP_TIMING | top-9 | 7d8352e |
+| Clock insertion and skew, through the hierarchy | 595 ps, 100 ps | TOP_CLOCK | top-9 | 7d8352e |
+| Routing | no overflow, no violation | aoe_slice: no global overflow, 0 router violations (slice-5); aoe_top: no global overflow (top-9), TOP_DRT | runs/routing.rst | 7c20d3c, 7d8352e |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | aoe_slice passed signoff ir on the workload (flow's estimate 0.41% VDD, 0.42% VSS); aoe_top not run | slice-5 | d55f30d |
+| DRC, LVS, gate-level simulation, equivalence, power, aoe_slice | clean | passed (drc on 36 of 88 windows; LVS traced to the cells' pins, the kit having no deck); power 61.6 mW on the workload | slice-5 | d55f30d |
+| Four-state reset run | no control output unknown after reset | passed: 0 of 1,801 samples of 9 control outputs unknown | make check-x-reset | 8ae5f7f |
 | SLVT share | at most 28% of cells | 9.8% flat after the tree (aoe_slice 11.2%, aoe_top 7.5%), not a final netlist | make check-slvt CHECK_STAGE=4_cts on slice-4 and top-6 | 6e3f735, 21e43e2 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | not measured; estimates only, doc/floorplan.rst | | |
-| Hold at FF, DRC, LVS, antennas, gate-level simulation, equivalence, power | clean | not run: no routed database | | |
+| Flat timing, flat clock arrival, scan shift on the routed top | met | TOP_CHECKS | | |
 
 Open items stand in signoff/pending with their figures.
 

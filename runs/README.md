@@ -1,6 +1,6 @@
 # Runs
 
-One row for each run that decided something. Timing at placement is with ideal clocks, read by `make LEVEL-report-place` (slow corner for setup, fast corner for hold); after the tree and at global route it is the flow's own report with placement or global-route parasitics. No run has a finished detailed route, so DRC is not measured.
+One row for each run that decided something. Timing at placement is with ideal clocks, read by `make LEVEL-report-place` (slow corner for setup, fast corner for hold); after the tree and at global route it is the flow's own report with placement or global-route parasitics. DRC is the router's own count unless a sign-off run is named.
 
 | Run | Level | Commit | Stage reached | WNS (ps) | TNS (ps) | Hold WNS (ps) | Overflow | DRC | Area | Record |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -20,5 +20,8 @@ One row for each run that decided something. Timing at placement is with ideal c
 | top-6 | aoe_top | 21e43e2 (frozen RTL f1b728f) | global route, not converged | -94.0 after the tree (scan_in of u_slice0, a scan path timed at the functional period) | -119.2 | -40.5 after 15,917 buffers | 2,854 edges after 25 extra passes | not run | | routing.rst |
 | slice-5 | aoe_slice | 7c20d3c (frozen RTL) | GDS | -0.4 at global route; +15.8 at sign-off | | +4.8 at sign-off | none | 0 router violations; signoff drc passed | 57,224 instances with fill; check-utilization 68.5% (bound 70%) | routing.rst, signoff.rst |
 | top-7 | aoe_top | 8ae5f7f, completion pair at the north edge | clock tree; global route tried on its placed database | +0.2 after the tree | | +0.8 after 307 buffers | 67 tracks on 51 edges over the completion pair (placed database, 30 passes) | not run | flops 500 to 560 ps, macros 543 to 556 ps | clock_tree.rst |
+| top-8 | aoe_top | 8ae5f7f with the soft gap blockage (completion pair lowered), partition views after the tree | global route, stopped in the incremental route after repair (GRT-0232) | +0.7 after the tree | | met with 10 ps margin, 8,280 hold buffers | 14 tracks in the spine's southeast corner | not run | | routing.rst |
+| b2 | aoe_top | top-8 with the south channel's rows cut under u_slice1, final partition views | global route | | | | 590 tracks, over u_slice1's southwest corner | not run | | routing.rst |
+| top-9 | aoe_top | 7d8352e (memory pins 5 um short of the partitions), final partition views | detailed route running when recorded | -34.8 at global route, at u_slice1/scan_en (a flow-only path); func with scan_en at 0: -19.2 at u_slice1/scan_in[0] | | met with 10 ps margin after 3,259 + 725 buffers | none | | flops to 564.5 ps after the tree | routing.rst |
 
-Pictures: aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree) and aoe_top_cts.png (top-6 after the tree).
+Pictures: aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree), aoe_top_cts.png (top-6 after the tree) and aoe_slice_final.png (slice-5, routed).
