@@ -12,7 +12,7 @@ The specification is in doc/ (reStructuredText; doc/interface.rst gives every po
 
 The partition **aoe_slice is signed off**: `signoff run signoff/aoe_slice.toml` ended in SIGNOFF PASS on run slice-5
 (layout of 7c20d3c, sign-off at d55f30d), with GDS, every check in func and shift at both corners, and no open item.
-The top **aoe_top is not signed off** and has no GDS yet: TOP_STATUS
+The top **aoe_top is not signed off** and has no GDS yet: its global route is clean (top-9, commit 7d8352e, with the partition's final views), and its detailed route was still running at the end of this pass, so no `signoff run` of the top has been made. Flat timing and flat clock arrival need the top's final netlist and SPEF and have not run.
 The RTL is frozen at commit **f1b728f** (below); later commits changed the flow, the bench and the records.
 The figures below name their runs; the records are in runs/.
 
@@ -27,14 +27,14 @@ The figures below name their runs; the records are in runs/.
 | Outline at 54% | partition about 95 x 72 um, die about 310 x 165 um | 102.654 x 78.030 um, 326.430 x 176.850 um | runs/synthesis.rst | 9e2c174 |
 | Partition utilization | at most 70% of the core | 68.5% with macros, 64.9% of the core that the macros leave | make check-utilization, slice-5 | 7c20d3c |
 | Setup and hold, aoe_slice | met at slow and fast, func and shift | setup +15.8 ps, hold +4.8 ps (sign-off, extracted, 5% OCV) | slice-5 | d55f30d |
-| Setup and hold, aoe_top | met | TOP_TIMING | top-9 | 7d8352e |
-| Clock insertion and skew, through the hierarchy | 595 ps, 100 ps | TOP_CLOCK | top-9 | 7d8352e |
-| Routing | no overflow, no violation | aoe_slice: no global overflow, 0 router violations (slice-5); aoe_top: no global overflow (top-9), TOP_DRT | runs/routing.rst | 7c20d3c, 7d8352e |
+| Setup and hold, aoe_top | met | at global route with estimated parasitics, func with scan_en at 0: -19.2 ps at u_slice1/scan_in[0] and -2.5 ps at u_slice0/scan_in[0], every other endpoint met; hold met with the flow's 10 ps margin; not signed off | top-9 | 7d8352e |
+| Clock insertion and skew, through the hierarchy | 595 ps, 100 ps | 604.5 ps and 94.5 ps at the slow corner at global route, estimated parasitics (top 529 to 604 ps, macros last; partition flops about 510 to 555 ps); insertion over the bound | top-9 | 7d8352e |
+| Routing | no overflow, no violation | aoe_slice: no global overflow, 0 router violations (slice-5); aoe_top: no global overflow (top-9), detailed route running (34,354 violations after its first pass) | runs/routing.rst | 7c20d3c, 7d8352e |
 | Static IR drop | 3% per rail (0.5% partition, 2.5% top) | aoe_slice passed signoff ir on the workload (flow's estimate 0.41% VDD, 0.42% VSS); aoe_top not run | slice-5 | d55f30d |
 | DRC, LVS, gate-level simulation, equivalence, power, aoe_slice | clean | passed (drc on 36 of 88 windows; LVS traced to the cells' pins, the kit having no deck); power 61.6 mW on the workload | slice-5 | d55f30d |
 | Four-state reset run | no control output unknown after reset | passed: 0 of 1,801 samples of 9 control outputs unknown | make check-x-reset | 8ae5f7f |
 | SLVT share | at most 28% of cells | 9.8% flat after the tree (aoe_slice 11.2%, aoe_top 7.5%), not a final netlist | make check-slvt CHECK_STAGE=4_cts on slice-4 and top-6 | 6e3f735, 21e43e2 |
-| Flat timing, flat clock arrival, scan shift on the routed top | met | TOP_CHECKS | | |
+| Flat timing, flat clock arrival, scan shift on the routed top | met | scan shift passed on the global-route netlists (32 chains of 1071 to 1072 flops, make check-scan-shift CHECK_STAGE=5_1_grt, top-9 with slice-5); flat timing and flat clock arrival not run (no top SPEF) | | |
 
 Open items stand in signoff/pending with their figures.
 
@@ -84,5 +84,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | make test-model | the reference model's tests |
 | make bench, make ci | function checks, and the CI steps |
 | make LEVEL-do-route | detailed route to GDS from the saved global route, redoing nothing before it (AOE_ROUTE_ITERATIONS caps the router's passes) |
+| make LEVEL-do-STAGE | one ORFS stage by its do- target, without date checks (aoe_top-do-5_1_grt) |
+| make aoe_slice-grid-estimate | the flow's drop analysis of the placed partition at other core M5 pitches |
 | make checks, make test-checks | the own checks beside sign-off (scan shift, four-state reset, flat timing and clock arrival, SLVT share, utilization), and their bad inputs |
 | make signoff | both levels from the committed files to GDS, the partition's views, `signoff run` at both levels and the own checks; hours, outside CI |
