@@ -207,3 +207,22 @@ short and with the opposite inversion.
 On the frozen RTL (f1b728f), the reset check passed again on the synthesized netlists of both levels
 (0 of 1,801 samples unknown), and the SLVT check on the netlists after the tree (slice-4 and top-6,
 ``make check-slvt CHECK_STAGE=4_cts``) read 9.8% flat, 11.2% in the partition and 7.5% in the top.
+
+On the routed partition slice-5 (7c20d3c) and the top's global route top-9 (7d8352e):
+
+============= ====== =====================================================================================
+Check         Result Figure
+============= ====== =====================================================================================
+scan-shift    PASS   32 of 32 chains shift after exactly their length (1071 to 1072 flops), on both levels'
+                     global-route netlists (``CHECK_STAGE=5_1_grt``)
+x-reset       PASS   0 of 1801 samples of 9 control outputs unknown, synthesized netlists of the frozen RTL
+utilization   PASS   68.5% of the partition's core in cells and macros (bound 70%), 64.9% of the core that
+                     the macros leave, all 28,931 signal nets routed
+flat-timing   not run  the top has no final netlist or SPEF yet
+clock-flat    not run  the top has no final netlist or SPEF yet
+slvt          PASS   17,929 of 179,108 cells SLVT flat, 10.0% (aoe_slice 11.1%), global-route netlists
+============= ====== =====================================================================================
+
+The scan build took 202 s.
+Its first attempt on these netlists stopped in Verilator, because 206 nets of the top's clock buffers had their
+instance's name; the netlist writer now renames such nets.
