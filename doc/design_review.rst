@@ -74,17 +74,21 @@ Runs that need a routed database say so where they have not run yet.
      - serious
      - The spine is widened to 100 um with the merge macros in a single row of mirrored pairs,
        and the edge pins on M5 and M7 spread across the spine and both its channels. The die becomes about 310 x 165 um.
-     - Floorplan check in CI, placement run of aoe_top (runs/placement.rst). The floorplan check's pin item passes on
-       every top placement; the top's global route (top-6, runs/routing.rst) overflowed in the south channel, not at the pins
+     - Floorplan check in CI, placement and routing runs of aoe_top (runs/placement.rst, runs/routing.rst).
+       The floorplan check's pin item passes on every top placement. The pins did crowd global routing at two places:
+       the link pins over the completion macros at the north edge (top-7) and the memory pins beside u_slice1 (top-8);
+       with the completion pair 4.32 um below the edge and the memory pins 5 um short of the partitions,
+       top-9 routed globally with no overflow. Its detailed route had not finished at the end of this pass
    * - 9
      - The clock pin at the southwest corner fell inside a partition.
        Above a partition the top may use only M7, whose tracks run north to south, so the clock could not reach the spine.
      - serious
      - clk and rst_n travel from the corner to the root in a plain channel along the south edge,
        and that route is included in the 595 ps insertion.
-     - Clock tree run top-4 (runs/clock_tree.rst): the trunk from the corner along the south channel gave 589.7 ps insertion
-       and 94.8 ps skew through the hierarchy with placement parasitics. The flat script has not judged it yet, since no
-       level has parasitics from routing
+     - Clock tree runs top-4 to top-9 (runs/clock_tree.rst, runs/routing.rst): the trunk from the corner along the south
+       channel gave 589.7 ps insertion and 94.8 ps skew through the hierarchy with placement parasitics (top-4), and
+       604.5 ps and 94.5 ps on top-9 at global route, over the insertion bound by 9.5 ps. The flat script has not judged
+       it, since the top has no routed parasitics yet
    * - 10
      - The top came out of reset holding full header credits while the partitions were still in reset,
        and the first header was written into a slice input register that was being cleared.
