@@ -91,3 +91,9 @@ Checks beside sign-off
 The scan shift simulation, the four-state reset run, flat timing and flat clock arrival, the SLVT share and the
 partition's utilization are described in the Checks chapter, with the bad inputs that each was seen to fail on.
 Gate-level simulation of the synthesized and final netlists is part of the sign-off command's gatesim check.
+It starts memories, uninitialized variables and associative arrays' defaults from random values and from all ones,
+so the bench reads an absent memory line only after testing that it exists (a conditional expression would insert
+the line with its random default), and the ring master ignores ring_out until the power-on reset has reached the
+ring node.
+On the partition's netlists (slice-5) every run passes; the top's synthesized netlist passes every run as well,
+and its final netlist has not been simulated, since it does not exist yet.
