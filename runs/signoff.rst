@@ -60,3 +60,19 @@ aoe_slice, signed off (slice-5)
   SIGNOFF PASS aoe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 The figures are those of the first run above (record within 2%).
+
+aoe_top, early run on its global route (top-9)
+----------------------------------------------
+
+``signoff run signoff/aoe_top.toml --early build/aoe_top/5_1_grt.odb`` (commit be481d3, database of 7d8352e) judged
+the taps and the constraints before routing, with ideal clocks and no parasitics:
+
+::
+
+  PASS  placement    2 of 2 items passed, 11 s
+  PASS  exceptions   3 of 3 items passed, 102 s
+  PASS  constrained  19 of 19 items passed, 102 s
+  PASS  sdc          21 of 21 items passed, 105 s
+  figures: timed_endpoints=48226 exceptions=9 excepted_endpoints=242 max_delays_ns=0.941
+
+No whole run of the top exists yet, since its detailed route had not finished.
