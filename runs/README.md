@@ -24,4 +24,4 @@ One row for each run that decided something. Timing at placement is with ideal c
 | b2 | aoe_top | top-8 with the south channel's rows cut under u_slice1, final partition views | global route | | | | 590 tracks, over u_slice1's southwest corner | not run | | routing.rst |
 | top-9 | aoe_top | 7d8352e (memory pins 5 um short of the partitions), final partition views | detailed route running when recorded | -34.8 at global route, at u_slice1/scan_en (a flow-only path); func with scan_en at 0: -19.2 at u_slice1/scan_in[0] | | met with 10 ps margin after 3,259 + 725 buffers | none | | flops to 564.5 ps after the tree | routing.rst |
 
-Pictures: aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree), aoe_top_cts.png (top-6 after the tree) and aoe_slice_final.png (slice-5, routed).
+Pictures: aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree), aoe_top_cts.png (top-9 after the tree, which replaced the picture of top-6) and aoe_slice_final.png (slice-5, routed).
