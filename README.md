@@ -29,7 +29,7 @@ The figures below name their runs; the records are in runs/.
 | Setup and hold, aoe_slice | met at slow and fast, func and shift | setup +15.8 ps, hold +4.8 ps (sign-off, extracted, 5% OCV) | slice-5 | d55f30d |
 | Setup and hold, aoe_top | met | at global route with estimated parasitics, func with scan_en at 0: -19.2 ps at u_slice1/scan_in[0] and -2.5 ps at u_slice0/scan_in[0], every other endpoint met; hold met with the flow's 10 ps margin; not signed off | top-9 | 7d8352e |
 | Clock insertion and skew, through the hierarchy | 595 ps, 100 ps | 604.5 ps and 94.5 ps at the slow corner at global route, estimated parasitics (top 529 to 604 ps, macros last; partition flops about 510 to 555 ps); insertion over the bound | top-9 | 7d8352e |
-| Routing | no overflow, no violation | aoe_slice: no global overflow, 0 router violations (slice-5); aoe_top: no global overflow (top-9), detailed route running (34,354 violations after its first pass) | runs/routing.rst | 7c20d3c, 7d8352e |
+| Routing | no overflow, no violation | aoe_slice: no global overflow, 0 router violations (slice-5); aoe_top: no global overflow (top-9), detailed route stopped in its third pass (8,960 violations after the second) | runs/routing.rst | 7c20d3c, 7d8352e |
 | Static IR drop | 3% per rail (0.5% partition, 2.5% top) | aoe_slice passed signoff ir on the workload (flow's estimate 0.41% VDD, 0.42% VSS); aoe_top not run | slice-5 | d55f30d |
 | DRC, LVS, gate-level simulation, equivalence, power, aoe_slice | clean | passed (drc on 36 of 88 windows; LVS traced to the cells' pins, the kit having no deck); power 61.6 mW on the workload | slice-5 | d55f30d |
 | Four-state reset run | no control output unknown after reset | passed: 0 of 1,801 samples of 9 control outputs unknown | make check-x-reset | 8ae5f7f |

@@ -22,6 +22,6 @@ One row for each run that decided something. Timing at placement is with ideal c
 | top-7 | aoe_top | 8ae5f7f, completion pair at the north edge | clock tree; global route tried on its placed database | +0.2 after the tree | | +0.8 after 307 buffers | 67 tracks on 51 edges over the completion pair (placed database, 30 passes) | not run | flops 500 to 560 ps, macros 543 to 556 ps | clock_tree.rst |
 | top-8 | aoe_top | 8ae5f7f with the soft gap blockage (completion pair lowered), partition views after the tree | global route, stopped in the incremental route after repair (GRT-0232) | +0.7 after the tree | | met with 10 ps margin, 8,280 hold buffers | 14 tracks in the spine's southeast corner | not run | | routing.rst |
 | b2 | aoe_top | top-8 with the south channel's rows cut under u_slice1, final partition views | global route | | | | 590 tracks, over u_slice1's southwest corner | not run | | routing.rst |
-| top-9 | aoe_top | 7d8352e (memory pins 5 um short of the partitions), final partition views | detailed route running when recorded | -34.8 at global route, at u_slice1/scan_en (a flow-only path); func with scan_en at 0: -19.2 at u_slice1/scan_in[0] | | met with 10 ps margin after 3,259 + 725 buffers | none | | flops to 564.5 ps after the tree | routing.rst |
+| top-9 | aoe_top | 7d8352e (memory pins 5 um short of the partitions), final partition views | detailed route, stopped in its third pass (8,960 violations after the second) | -34.8 at global route, at u_slice1/scan_en (a flow-only path); func with scan_en at 0: -19.2 at u_slice1/scan_in[0] | | met with 10 ps margin after 3,259 + 725 buffers | none | | flops to 564.5 ps after the tree | routing.rst |
 
 Pictures: aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree), aoe_top_cts.png (top-9 after the tree, which replaced the picture of top-6) and aoe_slice_final.png (slice-5, routed).
