@@ -34,7 +34,7 @@ The figures below name their runs; the records are in runs/.
 | DRC, LVS, gate-level simulation, equivalence, power, aoe_slice | clean | passed (drc on 36 of 88 windows; LVS traced to the cells' pins, the kit having no deck); power 61.6 mW on the workload | slice-5 | d55f30d |
 | Four-state reset run | no control output unknown after reset | passed: 0 of 1,801 samples of 9 control outputs unknown | make check-x-reset | 8ae5f7f |
 | SLVT share | at most 28% of cells | 10.0% flat at global route (aoe_slice 11.1%), not the final netlists | make check-slvt CHECK_STAGE=5_1_grt on slice-5 and top-9 | 7c20d3c, 7d8352e |
-| Flat timing, flat clock arrival, scan shift on the routed top | met | scan shift passed on the global-route netlists (32 chains of 1071 to 1072 flops, make check-scan-shift CHECK_STAGE=5_1_grt, top-9 with slice-5); flat timing and flat clock arrival not run (no top SPEF) | | |
+| Flat timing, flat clock arrival, scan shift on the routed top | met | scan shift passed on the global-route netlists (32 chains of 1071 to 1072 flops, make check-scan-shift CHECK_STAGE=5_1_grt, top-9 with slice-5); flat timing and flat clock arrival not run (no top SPEF) | scan shift: top-9 with slice-5; flat checks: none | 7d8352e, 7c20d3c |
 
 Open items stand in signoff/pending with their figures.
 
