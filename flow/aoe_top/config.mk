@@ -29,6 +29,12 @@ export PLACE_DENSITY = 0.60
 
 # clock tree: a trunk from the clk port balanced to the partitions, trees below its taps
 export PRE_CTS_TCL = $(AOE_ROOT)/flow/aoe_top/pre_cts.tcl
+# the macros' clock buffers one level above the leaves: beside a leaf they came 40 to 70 ps after the
+# flops at global route (top-9, up to 604.5 ps against the 595 ps bound)
+export AOE_MACRO_CLOCK_LEVELS_UP = 1
+# hold repair after the tree may use the kit's delay cells: on top-10a it took 8,968 BUFx2, on top-10b
+# 8,102 HB4xp67 and 77 BUFx2, for +1.9% of area against +2.3%
+export AOE_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # routing: M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2

@@ -15,7 +15,21 @@ estimate_parasitics -placement
 report_clock_min_period
 # Hold repair can run out of buffers (RSZ-0060) with misses left. The flow then goes on, and the
 # misses stand in the later reports.
-if { [catch { repair_timing_helper -max_buffer_percent 30 } message] } {
+# AOE_HOLD_DELAY_CELLS names delay cells that the hold repair may use, which the platform's
+# don't-use list bars with its weak cells: setup is repaired first without them, then hold with them,
+# and they are barred again for every later repair. A delay cell gives two to three BUFx2 stages'
+# delay in one site row, so ports whose minimum budget sits at the mean arrival need fewer cells.
+if { [info exists ::env(AOE_HOLD_DELAY_CELLS)] && $::env(AOE_HOLD_DELAY_CELLS) ne "" } {
+  set delay_cells [get_lib_cells $::env(AOE_HOLD_DELAY_CELLS)]
+  if { [catch { repair_timing_helper -setup -max_buffer_percent 30 } message] } {
+    utl::warn FLW 941 "setup repair after the tree stopped: $message"
+  }
+  unset_dont_use $delay_cells
+  if { [catch { repair_timing_helper -hold -max_buffer_percent 30 } message] } {
+    utl::warn FLW 941 "hold repair after the tree stopped: $message"
+  }
+  set_dont_use $delay_cells
+} elseif { [catch { repair_timing_helper -max_buffer_percent 30 } message] } {
   utl::warn FLW 941 "repair after the tree stopped: $message"
 }
 detailed_placement

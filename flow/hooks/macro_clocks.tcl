@@ -54,6 +54,25 @@ dict for {key pin_names} $macro_pins {
     utl::error FLW 940 "no leaf buffer of $net_name for $inst_name"
   }
   set parent_net [[$leaf findITerm A] getNet]
+  # AOE_MACRO_CLOCK_LEVELS_UP moves the macro's buffer up the tree by that many buffer levels, for a
+  # level whose macros come last: a buffer that drives two 25 fF clock pins takes about 60 ps
+  # against the leaf's 40, so beside a leaf the macro sits one stage behind the flops
+  set levels_up 0
+  if { [info exists ::env(AOE_MACRO_CLOCK_LEVELS_UP)] } {
+    set levels_up $::env(AOE_MACRO_CLOCK_LEVELS_UP)
+  }
+  for { set level 0 } { $level < $levels_up } { incr level } {
+    set driver ""
+    foreach iterm [$parent_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![string match clkbuf_* [$driver getName]] } {
+      break
+    }
+    set parent_net [[$driver findITerm A] getNet]
+  }
 
   set name "clkbuf_macro_${index}_$net_name"
   set buffer [odb::dbInst_create $block $buffer_master $name]
@@ -66,7 +85,8 @@ dict for {key pin_names} $macro_pins {
   }
   $buffer setLocation [expr { int($x) }] [expr { int($y) }]
   $buffer setPlacementStatus PLACED
-  puts "$inst_name [join $pin_names ,] on $name, beside [$leaf getName] ([expr { $best_distance / 1000.0 }] um away)"
+  puts "$inst_name [join $pin_names ,] on $name, beside [$leaf getName] ([expr { $best_distance / 1000.0 }] um away),\
+    [expr { $levels_up > 0 ? "fed from [$parent_net getName]" : "fed beside it" }]"
   incr index
 }
 global_connect
