@@ -244,6 +244,9 @@ Clock tree
 
 The partitions build their own trees, BUFx12 on M5 wires, with the fakeregfile clock pins held off the net while the
 tree is built and then fed by a buffer of their own beside a leaf of the register tree.
+At the top that buffer is fed one level higher in the register tree (AOE_MACRO_CLOCK_LEVELS_UP = 1): a BUFx12 that
+drives two 25 fF clock pins takes about 60 ps against a leaf's 40, and beside a leaf the top's macros came last
+(604.5 ps on top-9, over the 595 ps bound; 498 to 528.5 ps on top-10b, runs/clock_tree.rst).
 The top builds a trunk that feeds the partitions and the top's own trees (flow/aoe_top/pre_cts.tcl).
 It starts at the clk pin at the southwest corner and runs east along the south channel to the gap between merge
 macros nearest the spine's centre, climbs that gap to the middle channel and ends in a hub at the spine's centre,
@@ -255,11 +258,11 @@ The hub also drives a node for each half of the core, which feeds one tap for ea
 ============= ================================================ ===================
 Kind          Sinks                                            Latency below tap
 ============= ================================================ ===================
-registers     flops and latches on clk, macro clock pins       170 ps
-small gates   clock gates with up to 32 flops                  210 ps
-gates         clock gates with 33 to 120 flops                 195 ps
-large gates   clock gates with 121 to 300 flops                215 ps
-huge gates    clock gates with more than 300 flops             185 ps
+registers     flops and latches on clk, macro clock pins       210 ps
+small gates   clock gates with up to 32 flops                  245 ps
+gates         clock gates with 33 to 120 flops                 235 ps
+large gates   clock gates with 121 to 300 flops                255 ps
+huge gates    clock gates with more than 300 flops             260 ps
 ============= ================================================ ===================
 
 The trunk is balanced before the trees are built.
@@ -267,7 +270,10 @@ A partition's flops are taken at its clk pin's arrival plus the partition's own 
 flow/hooks/clock_insertion.tcl measures on the partition's tree (the mean late arrival at the slow corner).
 Each tap is delayed until its arrival plus the latency of its kind meets that time, by common BUFx4 stages ahead of
 the later side and BUFx2 stages ahead of each tap.
-The latencies were measured below the taps of this floorplan and must be measured again when the netlist changes.
+The latencies were measured below the taps of this floorplan, with a margin so that taps come out early.
+Once the trees are built, flow/aoe_top/trim.tcl measures every tap and every clock gate below it and puts BUFx2
+stages ahead of each early one until it meets the partitions' flops; a tap that comes out late is reported and left
+as it is (on top-10b the trim added 30 stages, and five of the 13 taps came out 13 to 26 ps late at placement parasitics).
 The tree builder is given only the tap nets, ring_clk and the clock gates' outputs, so it leaves the trunk alone.
 A partition view written before the partition's tree shows about 1 pF on clk, so the top is built only from views of a
 partition with its tree.
@@ -288,9 +294,11 @@ Synthesis               rtl/aoe_icg.sv replaced by flow/cells/aoe_icg.v (ICGx1_A
 Floorplan               outline, pins, macros and grid by the level's scripts; scan swap
 Placement               PLACE_DENSITY 0.64 (partition), 0.60 (top); scan stitch after
                         global placement
-Clock tree              SKIP_CTS_REPAIR_TIMING = 1; repair in the hook with the SDC read again
+Clock tree              SKIP_CTS_REPAIR_TIMING = 1; repair in the hook with the SDC read again;
+                        at the top, setup first and then hold with HB1xp67 to HB4xp67
+                        allowed (AOE_HOLD_DELAY_CELLS), barred again for later repairs
 Timing                  CORNERS = slow fast, with the macros' typical view in both;
-                        HOLD_SLACK_MARGIN = 20 ps
+                        HOLD_SLACK_MARGIN = 10 ps
 Routing                 M2 to M6 (partition), M2 to M7 (top)
 Views                   one OpenROAD session a corner, from the SDC without driving cells
 ======================= ===================================================================

@@ -116,3 +116,55 @@ Area added by the repair           +2.7%          +2.4%
 Hold is met but within the 10 ps margin at some endpoints (RSZ-0064).
 The setup figure no longer counts the scan data paths at the functional period, which the flow now leaves to
 sign-off's shift mode.
+
+aoe_top with the macro buffers raised (top-10a, top-10b)
+--------------------------------------------------------
+
+On top-9 (7d8352e) at global route, read at the slow corner with global-route parasitics, the 22 macro clock
+pins came last, at 577.0 to 604.5 ps, over the 595 ps insertion bound.
+Their buffers hung beside the nearest leaf of the register tree, fed from the leaf's own input net:
+
+::
+
+  clkbuf_macro_6_clk_tap_0_1_registers drv=clkbuf_3_4__f_clk_tap_0_1_registers (535.5) A=542.4 Y=597.1
+    sinks: u_merge.g_data[4].u_macro.u_macro/rclk=604.5 .../wclk=604.4 fanout(A)=11
+    leaf buffers on the same net reach their flops at 572.8 to 578.8 ps
+
+A BUFx12 that drives two 25 fF clock pins took 55 to 63 ps from A to Y, a leaf about 40, so each macro sat one
+stage behind the flops beside it.
+From dcbf96e the top's macro buffers are fed one level higher in the register tree (AOE_MACRO_CLOCK_LEVELS_UP = 1
+in flow/aoe_top/config.mk; the signed-off partition keeps its buffers beside the leaves).
+
+Both runs below are the top of 34324e1 rebuilt from synthesis with that change, eight threads for placement, tree
+and global route.
+The trim added 30 stages (166 on top-9).
+
+top-10a left the hold repair as it was.
+It took 8,968 BUFx2 for 7,796 endpoints (+2.3% of area), beginning at -83.5 ps on u_ingress.beat_data[96]/D from
+link_wr_data[96]:
+the beat registers' gated tree (below clk_tap_1_0_huge_gates) reached them at about 552 ps against the ports'
+reference flop near the mean, and the 5% derate on both clock paths of a port has no common path to give back.
+Most endpoints needed one stage, so the count follows the number of endpoints, not their depth.
+
+top-10b lets the hold repair use the kit's delay cells after the setup repair (AOE_HOLD_DELAY_CELLS, HB1xp67 to
+HB4xp67, barred again for every later repair): 8,102 HB4xp67 and 77 BUFx2 (+1.9% of area), hold met with the 10 ps
+margin, the same 7,796 endpoints.
+About 26 endpoints (u_ingress.entry_lane) stayed at -47.7 ps through the delay-cell passes and were closed by the
+last BUFx2 pass.
+
+Clock arrival at top-10b's global route, slow corner, global-route parasitics (``get_property arrival_max_rise``
+on every register clock pin, by a session script that is not committed):
+
+================================== ==================== ====================
+Arrival of clk (ps)                top-9 (7d8352e)      top-10b (dcbf96e)
+================================== ==================== ====================
+Top flops                          529.2 to 564.5       514.5 to 578.4
+Macro clock pins                   577.0 to 604.5       498.2 to 528.5
+Partition clk pins                 271.6 to 274.6       254.8 to 256.5
+Partition flops (pin + 238.1..280) about 510 to 555     about 493 to 537
+Insertion, through the hierarchy   604.5                578.4
+Skew, through the hierarchy        94.5                 85.4
+================================== ==================== ====================
+
+Both bounds hold at global route on top-10b, by 16.6 and 14.6 ps, with estimated parasitics; sign-off reads
+them on the extracted layout.

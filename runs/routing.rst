@@ -201,3 +201,28 @@ Pass      Violations  Elapsed
 ========= =========== ===============
 
 The partition's first passes left 12,930 and 2,348 in 16 and 21 minutes.
+
+Layer adjustments and the top's hold cells (top-9 trial, top-10a, top-10b, top-11)
+----------------------------------------------------------------------------------
+
+Most of top-9's router violations after its second pass were on M2 and M3 (metal spacing on M3 alone 1,982 of
+8,960), as in the partition, where global-route adjustments of 0.45 on M2, 0.40 on M3, 0.25 on M4 and 0.20 on M5
+and M6 had halved the first pass.
+Tried on top-9's tree database with no repair at global route (trial route, six threads), those adjustments
+routed globally with no overflow after 18 extra passes (7 with the platform's 0.25 everywhere), at 44.7% of the
+tracks and 904,084 um.
+
+top-10a (the top rebuilt from synthesis with dcbf96e's macro buffers, before the delay cells; 8,968 hold buffers
+after the tree) did not converge with the same adjustments; its overflow stood at 220, 178, 182, 184 and 278
+edges after 5, 10, 15, 20 and 25 extra passes, nearly all in the south edge's band from x 180 to 240 um, y 0 to
+20 um, where the memory pins enter beside u_slice1 and their hold cells stand. It was stopped at pass 27.
+
+top-10b (dcbf96e, delay cells for hold) routed globally with the platform's adjustments and no overflow after 5
+extra passes, at 37.0% of the tracks.
+Its repair at global route left setup at -3.4 ps only at u_slice2/scan_en (scan_en has no functional timing at
+sign-off) and added 331 hold buffers; hold met with the 10 ps margin.
+The adjustments were therefore not kept for the top.
+
+top-11, top-9's tree with the adjusted global route of the trial, was started in detailed routing (eight threads)
+and stopped at 60% of its first pass (13,403 violations at 11 min 25 s, against 16,474 at 13 min 23 s on top-9),
+for top-10b, which carries the macro clock change and the repaired partition scan inputs.
