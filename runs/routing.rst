@@ -226,3 +226,43 @@ The adjustments were therefore not kept for the top.
 top-11, top-9's tree with the adjusted global route of the trial, was started in detailed routing (eight threads)
 and stopped at 60% of its first pass (13,403 violations at 11 min 25 s, against 16,474 at 13 min 23 s on top-9),
 for top-10b, which carries the macro clock change and the repaired partition scan inputs.
+
+aoe_top routed to GDS (top-10b)
+-------------------------------
+
+top-10b's global route (dcbf96e) was routed in detail with ten threads and the passes capped
+(``make aoe_top-do-route AOE_THREADS=10 AOE_ROUTE_ITERATIONS=3``, which ran four passes, 0 to 3), so that the top
+reached GDS and a whole sign-off run within this pass of work:
+
+========= =========== ===============
+Pass      Violations  Elapsed
+========= =========== ===============
+0         31,813      25 min 49 s
+1         6,562       36 min 20 s
+2         5,170       32 min 17 s
+3         302         21 min 00 s
+========= =========== ===============
+
+The whole detailed route took 2 h 00 min (peak 29.0 GB); the fourth pass, whose rip-up differs from the first
+three, took the count from 5,170 to 302, so the cap stopped it short of a clean route.
+Of the 302 (``build/aoe_top/reports/5_route_drc.rpt``, binned by 20 um), 104 lie in the south edge's band from
+x 180 to 220 um, y 0 to 20 um, where the memory pins and their hold cells stand, and most others along the spine
+between x 140 and 200 um:
+
+::
+
+  ('Metal Spacing', 'M3') 70   ('Lef58EolKeepOut', 'M2') 54   ('Recheck', 'M3') 24   ('Recheck', 'M2') 20
+  ('Short', 'M3') 17   ('Short', 'M2') 14   ('Lef58SpacingEndOfLine', 'M2') 13
+  (180, 0) 65   (200, 0) 39   (140, 60) 27   (180, 80) 25   (200, 60) 16   (140, 120) 14
+
+The first pass's 31,813 compare with top-9's 34,354 (eight threads, 34 min); from the second pass on, top-10b ran
+faster (36 against 47 min) and ended lower.
+The next route runs uncapped (the committed default).
+
+A rerun of the detailed router from the routed database, with no edit, was started in a scratch folder and stopped
+during its pin access, so that the sign-off run had the cores.
+An ECO round written for the routed database (extraction, repair, legalization of new cells, the changed nets'
+wires destroyed, incremental global route, detailed route) was tried on a scratch copy of slice-5: its extraction
+read setup +17.5 ps and hold +4.8 ps (sign-off: +15.8 and +4.8), and the hold repair added 51 buffers on 384
+nets, but the detailed route then counted 373,307 violations at 30% of its first pass, so the script was not
+committed and no ECO was made on the top.

@@ -75,4 +75,80 @@ the taps and the constraints before routing, with ideal clocks and no parasitics
   PASS  sdc          21 of 21 items passed, 105 s
   figures: timed_endpoints=48226 exceptions=9 excepted_endpoints=242 max_delays_ns=0.941
 
-No whole run of the top exists yet, since its detailed route had not finished.
+That was the top's only run before it had a routed database.
+
+aoe_top, first whole run (top-10b)
+----------------------------------
+
+``signoff run signoff/aoe_top.toml -j 8 --record`` on top-10b's GDS and final database (flow of dcbf96e; the
+detailed route capped at four passes and left with 302 router violations, runs/routing.rst), with slice-5's views,
+34 minutes:
+
+::
+
+  PASS lock, design, bench, placement, size, grid, structure, coverage, macros, crossings, parasitics, corners,
+       power, ir, gatesim, exceptions, constrained, sdc, mutants, levels, goals
+  FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 209 pins over; worst _39127_/Y 0.4307 ns (at most 0.32), _39070_/Y 0.4245 ns (at most 0.32)
+        fail slew/func/TT: 72 pins over; worst u_issue.return_data[498]$_DFF_P_/SE 0.3664 ns (at most 0.32)
+  FAIL  slack        29 of 36 items passed
+        fail setup/func/SS: -0.048848 ns (at least 0), u_merge.g_data[7].u_macro.u_macro/rdata_out[60] to
+             u_slice3/hdr_cmp_data[60]; 106 of 23356 endpoints miss, by 1.183 ns in all
+        fail hold/func/SS: -0.011692 ns (at least 0), scan_in[15] to u_issue.return_data[285]$_DFF_P_/SI; 2 of 23352
+        fail hold/shift/SS: -0.050897 ns (at least 0), ring_rst_n to u_ring_reset_sync.stage1$_DFF_P_/D; 3 of 23354
+  FAIL  equiv        5 of 6 items passed
+        fail macros: 32 of 3070 macro inputs differ from the synthesised netlist: u_slice3/scan_in[0], ...
+  FAIL  lvs          6 of 7 items passed
+        fail shorts: 18 shorts: VDD to _03091_ to _16011_ to _17762_, VSS to net17225, ...
+  PASS  power        4 of 4 items passed      (361.38 mW on the workload, each aoe_slice at its own 61.63 mW)
+  PASS  ir           2 of 2 items passed      (from the 108 feed points of power.sources: VDD 2.44%, 17.1 mV at
+                                           u_slice2; VSS 1.85%; at most 2.5%)
+  PASS  gatesim      24 of 24 items passed
+  FAIL  routing      4 of 24 items passed     (the router's leftover violations, by rule and layer)
+  FAIL  rtl          4 of 6 items passed
+        error registers: 4 of 10268 registers' next states are undecided, with differences elsewhere
+        fail macros: 32 of 3070 macro inputs differ from the RTL: u_slice3/scan_in[0], ...
+  FAIL  clocks       14 of 16 items passed
+        fail slew/func/TT: 96.786 ps (at most 60), u_ring_reset_sync.stage1$_DFF_P_/CLK; 1 of 10184 pins over
+  PASS  mutants      2 of 2 items passed
+  FAIL  drc          3 of 7 items passed      (119 of 594 windows)
+        fail rule/M4.AUX.3: 10 of 'M4 may not bend' at (147.86, 129.34) ...
+        fail rule/M4.S.1: 8 ... fail rule/M4.S.2: 2 ... fail rule/V4.S.1-2-3: 1
+  SIGNOFF FAIL aoe_top (not signed off): 21 passed; failed: equiv, rtl, routing, drc, lvs, slack, clocks, electrical
+
+What each miss comes from, as read in the reports:
+
+- routing, drc and lvs: the 302 violations that the capped detailed route left; the drc markers and the 18 shorts
+  lie at the router's violations (south edge near x 195 um, spine near x 148 um, y 129 um).
+- slack, setup: macro read data into the partitions' compare inputs (u_merge.g_data[*] rdata_out to
+  u_slice*/hdr_cmp_data), 106 endpoints; on the worst path an INVx1 drives 13.9 fF at 213 ps of slew behind the
+  macro's output. The flow's last timing (global-route parasitics) met every functional endpoint but scan_en, so the
+  extracted wires cost about 50 ps there.
+- slack, hold: ring_rst_n into the ring domain's reset synchronizer in shift mode (-50.9 ps, 3 endpoints) and two
+  top scan inputs in func mode (-11.7 ps).
+- electrical and clocks: slew over the limits on 209 pins at the slow corner (worst at the outputs of _39127_ and
+  _39070_; at the typical and fast corners the scan_en pins of u_issue.return_data come first), which the flow's
+  repair judged on estimated wires only, and on the ring synchronizer's clock pin (96.8 ps against 60); the causes
+  of the individual pins were not read further in this pass.
+- equiv and rtl: the 32 partition scan_in pins, which the scan stitch connects after synthesis, are compared as
+  macro inputs; the [[inserted]] entry named only the top's scan ports. The 4 undecided registers are reported
+  "with differences elsewhere".
+
+The figures went into runs/signoff.csv (--record).
+Own checks on the same final netlists and SPEF (make check-slvt, check-scan-shift, check-flat-timing,
+check-clock-flat, check-utilization, check-x-reset):
+
+::
+
+  PASS slvt: 17683 of 173417 cells SLVT flat (4 copies of aoe_slice), 10.2%, bound 28%
+  PASS scan-shift: 32 of 32 chains shift after exactly their length (1071 to 1072 flops) with the expected inversion
+  FAIL flat-timing: setup WNS -0.122 ns (slow), hold WNS -0.047 ns (fast), func and shift; setup func slow WNS
+       -0.122 ns, hold func fast WNS -0.019 ns, hold shift fast WNS -0.047 ns
+  PASS clock-flat: slow insertion 563 ps skew 99 ps, fast insertion 357 ps skew 66 ps; bounds 595 ps insertion, 100 ps skew
+  PASS utilization: 68.5% of the core in standard cells and macros, bound 70%
+  PASS x-reset: 0 of 1801 samples of 9 control outputs unknown, in reset from 80 ns and for 200 clk cycles after release
+
+Flat timing's worst setup endpoints lie inside the partitions, behind their inputs from the top
+(u_slice2/rd_data_q[16] -121.7 ps, u_slice3/u_atomic.g_compare[1].word[60] -107.1 ps), and one scan input inside a
+partition is timed at the functional period (u_slice0/ord_drained_q[58]/SI -109.0 ps): flat, the top's share of
+those paths is longer than the budgets that the partition was built to.

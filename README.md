@@ -6,13 +6,20 @@ It is built on ASAP7 at 1.0625 GHz (clk, 0.941 ns) as one hardened partition, ao
 
 ![aoe_slice routed (run slice-5, commit 7c20d3c)](runs/aoe_slice_final.png)
 
+![aoe_top routed (run top-10b, flow of commit dcbf96e), 302 router violations left](runs/aoe_top_final.png)
+
 The specification is in doc/ (reStructuredText; doc/interface.rst gives every port, format, register and ordering rule).
 
 ## Status
 
 The partition **aoe_slice is signed off**: `signoff run signoff/aoe_slice.toml` ended in SIGNOFF PASS on run slice-5
 (layout of 7c20d3c, sign-off at d55f30d), with GDS, every check in func and shift at both corners, and no open item.
-The top **aoe_top is not signed off** and has no GDS yet: its global route is clean (top-9, commit 7d8352e, with the partition's final views), and its detailed route was still running at the end of this pass, so no `signoff run` of the top has been made. Flat timing and flat clock arrival need the top's final netlist and SPEF and have not run.
+The top **aoe_top is not signed off**: run top-10b (flow of commit dcbf96e, with slice-5's views) reached GDS, and its first
+whole `signoff run signoff/aoe_top.toml` (at commit 7254315) ended in SIGNOFF FAIL with 21 checks passed and 8 failed:
+routing, drc and lvs (the detailed route was capped at four passes and left 302 violations), slack (setup -48.8 ps on
+macro read data into the partitions, hold -50.9 ps on ring_rst_n in shift mode), electrical and clocks (slew), and
+equiv and rtl (the partitions' scan inputs, rewired by the scan stitch, compared as macro inputs). Each stands in
+signoff/pending with its figure and cause; runs/signoff.rst has the tool's lines.
 The RTL is frozen at commit **f1b728f** (below); later commits changed the flow, the bench and the records.
 The figures below name their runs; the records are in runs/.
 
@@ -27,14 +34,15 @@ The figures below name their runs; the records are in runs/.
 | Outline at 54% | partition about 95 x 72 um, die about 310 x 165 um | 102.654 x 78.030 um, 326.430 x 176.850 um | runs/synthesis.rst | 9e2c174 |
 | Partition utilization | at most 70% of the core | 68.5% with macros, 64.9% of the core that the macros leave | make check-utilization, slice-5 | 7c20d3c |
 | Setup and hold, aoe_slice | met at slow and fast, func and shift | setup +15.8 ps, hold +4.8 ps (sign-off, extracted, 5% OCV) | slice-5 | d55f30d |
-| Setup and hold, aoe_top | met | at global route with estimated parasitics, func with scan_en at 0: -19.2 ps at u_slice1/scan_in[0] and -2.5 ps at u_slice0/scan_in[0], every other endpoint met; hold met with the flow's 10 ps margin; not signed off | top-9 | 7d8352e |
-| Clock insertion and skew, through the hierarchy | 595 ps, 100 ps | 604.5 ps and 94.5 ps at the slow corner at global route, estimated parasitics (top 529 to 604 ps, macros last; partition flops about 510 to 555 ps); insertion over the bound | top-9 | 7d8352e |
-| Routing | no overflow, no violation | aoe_slice: no global overflow, 0 router violations (slice-5); aoe_top: no global overflow (top-9), detailed route stopped in its third pass (8,960 violations after the second) | runs/routing.rst | 7c20d3c, 7d8352e |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | aoe_slice passed signoff ir on the workload (flow's estimate 0.41% VDD, 0.42% VSS); aoe_top not run | slice-5 | d55f30d |
+| Setup and hold, aoe_top | met | setup -48.8 ps (func, slow; 106 endpoints, macro read data into the partitions), hold -11.7 ps (func) and -50.9 ps (shift, ring_rst_n); sign-off, extracted | top-10b | 7254315 |
+| Clock insertion and skew, through the hierarchy | 595 ps, 100 ps | passed in sign-off's clocks check (its only misses: slew at one ring-domain pin); flat: 563 ps and 99 ps slow, 357 ps and 66 ps fast (make check-clock-flat) | top-10b | 7254315 |
+| Routing | no overflow, no violation | aoe_slice: no global overflow, 0 router violations (slice-5); aoe_top: no global overflow, 302 router violations after four capped passes (top-10b) | runs/routing.rst | 7c20d3c, dcbf96e |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | aoe_slice passed signoff ir on the workload (flow's estimate 0.41% VDD, 0.42% VSS); aoe_top passed signoff ir from the 108 bump feed points: VDD 2.44% (17.1 mV, at u_slice2), VSS 1.85%, bound 2.5% | slice-5, top-10b | d55f30d, 7254315 |
 | DRC, LVS, gate-level simulation, equivalence, power, aoe_slice | clean | passed (drc on 36 of 88 windows; LVS traced to the cells' pins, the kit having no deck); power 61.6 mW on the workload | slice-5 | d55f30d |
+| DRC, LVS, gate-level simulation, equivalence, power, aoe_top | clean | gatesim 24 of 24, power 361.4 mW on the workload, mutants, levels passed; drc (21 markers in M4 and V4 on 119 of 594 windows), lvs (18 shorts), equiv and rtl (32 partition scan_in pins) failed | top-10b | 7254315 |
 | Four-state reset run | no control output unknown after reset | passed: 0 of 1,801 samples of 9 control outputs unknown | make check-x-reset | 8ae5f7f |
-| SLVT share | at most 28% of cells | 10.0% flat at global route (aoe_slice 11.1%), not the final netlists | make check-slvt CHECK_STAGE=5_1_grt on slice-5 and top-9 | 7c20d3c, 7d8352e |
-| Flat timing, flat clock arrival, scan shift on the routed top | met | scan shift passed on the global-route netlists (32 chains of 1071 to 1072 flops, make check-scan-shift CHECK_STAGE=5_1_grt, top-9 with slice-5); flat timing and flat clock arrival not run (no top SPEF) | scan shift: top-9 with slice-5; flat checks: none | 7d8352e, 7c20d3c |
+| SLVT share | at most 28% of cells | 10.2% flat on the final netlists (aoe_slice 11.1%) | make check-slvt, top-10b with slice-5 | dcbf96e, 7c20d3c |
+| Flat timing, flat clock arrival, scan shift on the routed top | met | scan shift passed on the final netlists (32 chains of 1071 to 1072 flops); flat clock passed (above); flat timing failed: setup -121.7 ps inside u_slice2 behind its inputs from the top, hold -47 ps (shift) and -19 ps (func) | make check-scan-shift, check-clock-flat, check-flat-timing, top-10b with slice-5 | dcbf96e, 7c20d3c |
 
 Open items stand in signoff/pending with their figures.
 

@@ -23,5 +23,8 @@ One row for each run that decided something. Timing at placement is with ideal c
 | top-8 | aoe_top | 8ae5f7f with the soft gap blockage (completion pair lowered), partition views after the tree | global route, stopped in the incremental route after repair (GRT-0232) | +0.7 after the tree | | met with 10 ps margin, 8,280 hold buffers | 14 tracks in the spine's southeast corner | not run | | routing.rst |
 | b2 | aoe_top | top-8 with the south channel's rows cut under u_slice1, final partition views | global route | | | | 590 tracks, over u_slice1's southwest corner | not run | | routing.rst |
 | top-9 | aoe_top | 7d8352e (memory pins 5 um short of the partitions), final partition views | detailed route, stopped in its third pass (8,960 violations after the second) | -34.8 at global route, at u_slice1/scan_en (a flow-only path); func with scan_en at 0: -19.2 at u_slice1/scan_in[0] | | met with 10 ps margin after 3,259 + 725 buffers | none | | flops to 564.5 ps after the tree | routing.rst |
+| top-10a | aoe_top | 34324e1 with dcbf96e's macro buffers, before the delay cells | global route with the partition's layer adjustments, not converged (stopped at pass 27) | | | met with 10 ps margin after 8,968 BUFx2 | 220 to 278 edges after 5 to 25 extra passes, south edge x 180 to 240 um | not run | | clock_tree.rst, routing.rst |
+| top-11 | aoe_top | top-9's tree (7d8352e) with the partition's layer adjustments at global route (no repair) | detailed route, stopped at 60% of its first pass | | | | none after 18 extra passes | 13,403 at 60% of the first pass | | routing.rst |
+| top-10b | aoe_top | dcbf96e | GDS (detailed route capped at four passes); first whole sign-off run: SIGNOFF FAIL, 21 passed, 8 failed; setup -48.8, hold -50.9 at sign-off | -3.4 at global route, at u_slice2/scan_en (a flow-only path) | | met with 10 ps margin after 8,102 HB4xp67 and 77 BUFx2 after the tree, 331 more at global route | none after 5 extra passes | 302 router violations; signoff drc 21 markers, lvs 18 shorts | insertion 578.4 ps, skew 85.4 ps at global route; flat after routing 563 ps, 99 ps | clock_tree.rst, routing.rst, signoff.rst |
 
-Pictures: aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree), aoe_top_cts.png (top-9 after the tree, which replaced the picture of top-6) and aoe_slice_final.png (slice-5, routed).
+Pictures: aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree), aoe_top_cts.png (top-9 after the tree, which replaced the picture of top-6), aoe_slice_final.png (slice-5, routed) and aoe_top_final.png (top-10b, routed, 302 router violations left).
