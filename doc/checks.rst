@@ -226,3 +226,22 @@ slvt          PASS   17,929 of 179,108 cells SLVT flat, 10.0% (aoe_slice 11.1%),
 The scan build took 202 s.
 Its first attempt on these netlists stopped in Verilator, because 206 nets of the top's clock buffers had their
 instance's name; the netlist writer now renames such nets.
+
+On the routed top top-10b (flow of dcbf96e) with the routed partition slice-5 (7c20d3c), final netlists and SPEF
+(``make checks`` targets one by one, commit 9a13659):
+
+============= ====== =====================================================================================
+Check         Result Figure
+============= ====== =====================================================================================
+scan-shift    PASS   32 of 32 chains shift after exactly their length (1071 to 1072 flops), final netlists;
+                     built in 188 s
+x-reset       PASS   0 of 1801 samples of 9 control outputs unknown, synthesized netlists of top-10b's build
+utilization   PASS   68.5% of the partition's core in cells and macros (bound 70%), slice-5
+flat-timing   FAIL   setup WNS -0.122 ns (func, slow; u_slice2/rd_data_q[16], inside the partition behind its
+                     inputs from the top), hold WNS -0.019 ns (func, fast) and -0.047 ns (shift, fast)
+clock-flat    PASS   slow insertion 563 ps, skew 99 ps; fast insertion 357 ps, skew 66 ps
+slvt          PASS   17,683 of 173,417 cells SLVT flat, 10.2% (aoe_slice 11.1%)
+============= ====== =====================================================================================
+
+The flat setup misses are deeper than sign-off's own (-48.8 ps), which times each partition by its Liberty view:
+flat, the top's share of the paths into the partitions is longer than the budgets that the partition was built to.
