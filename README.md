@@ -20,6 +20,10 @@ routing, drc and lvs (the detailed route was capped at four passes and left 302 
 macro read data into the partitions, hold -50.9 ps on ring_rst_n in shift mode), electrical and clocks (slew), and
 equiv and rtl (the partitions' scan inputs, rewired by the scan stitch, compared as macro inputs). Each stands in
 signoff/pending with its figure and cause; runs/signoff.rst has the tool's lines.
+The equiv row is marked 'tool:': sign-off compares the 32 partition scan_in pins as macro inputs, and its
+[[inserted]] entry takes only the top's ports (it refused u_slice*/scan_in*), so the rewiring that the scan stitch
+does after synthesis cannot be declared; the partition's own equiv (scan_in unused with scan_en at 0) and
+`make check-scan-shift` on the final netlists stand in.
 The RTL is frozen at commit **f1b728f** (below); later commits changed the flow, the bench and the records.
 The figures below name their runs; the records are in runs/.
 
