@@ -266,3 +266,16 @@ wires destroyed, incremental global route, detailed route) was tried on a scratc
 read setup +17.5 ps and hold +4.8 ps (sign-off: +15.8 and +4.8), and the hold repair added 51 buffers on 384
 nets, but the detailed route then counted 373,307 violations at 30% of its first pass, so the script was not
 committed and no ECO was made on the top.
+
+Slew margin for the top (top-12, global route only)
+---------------------------------------------------
+
+Sign-off read 209 pins over the 0.32 ns slew limit on top-10b's extracted layout at the slow corner, up to 0.43 ns,
+on nets that the flow had repaired on global-route estimates (the worst are inverters driving ord_drained bits from
+the top to all four partitions, then the scan_en pins of u_issue.return_data).
+The top's repair_design now keeps 30% of slew and 20% of load in hand (SLEW_MARGIN, CAP_MARGIN).
+top-12 is the top rebuilt from synthesis with that setting, eight threads, taken to global route only in this pass
+of work: its repair at global route found 158 slew violations (top-10b: 28), resized 92 cells and added 46 buffers
+on 73 nets; the route has no overflow after 5 extra passes (37.0% of the tracks), setup misses only at the
+flow-only scan_en path (-5.9 ps at u_slice1/scan_en) and hold is met with the 10 ps margin after 391 more buffers.
+Whether the margin clears the extracted slews is for the routed run to show.

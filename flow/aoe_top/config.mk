@@ -36,6 +36,13 @@ export AOE_MACRO_CLOCK_LEVELS_UP = 1
 # 8,102 HB4xp67 and 77 BUFx2, for +1.9% of area against +2.3%
 export AOE_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
+# repair_design keeps slew and load 30% and 20% inside the limits on estimated wires: on top-10b,
+# repaired on global-route estimates, the extracted layout had 209 pins over the 0.32 ns slew limit at
+# the slow corner, up to 0.43 ns (nets from the top to all four partitions, such as ord_drained, and the
+# scan_en tree)
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+
 # routing: M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

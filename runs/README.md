@@ -26,5 +26,6 @@ One row for each run that decided something. Timing at placement is with ideal c
 | top-10a | aoe_top | 34324e1 with dcbf96e's macro buffers, before the delay cells | global route with the partition's layer adjustments, not converged (stopped at pass 27) | | | met with 10 ps margin after 8,968 BUFx2 | 220 to 278 edges after 5 to 25 extra passes, south edge x 180 to 240 um | not run | | clock_tree.rst, routing.rst |
 | top-11 | aoe_top | top-9's tree (7d8352e) with the partition's layer adjustments at global route (no repair) | detailed route, stopped at 60% of its first pass | | | | none after 18 extra passes | 13,403 at 60% of the first pass | | routing.rst |
 | top-10b | aoe_top | dcbf96e | GDS (detailed route capped at four passes); first whole sign-off run: SIGNOFF FAIL, 21 passed, 8 failed; setup -48.8, hold -50.9 at sign-off | -3.4 at global route, at u_slice2/scan_en (a flow-only path) | | met with 10 ps margin after 8,102 HB4xp67 and 77 BUFx2 after the tree, 331 more at global route | none after 5 extra passes | 302 router violations; signoff drc 21 markers, lvs 18 shorts | insertion 578.4 ps, skew 85.4 ps at global route; flat after routing 563 ps, 99 ps | clock_tree.rst, routing.rst, signoff.rst |
+| top-12 | aoe_top | top-10b with SLEW_MARGIN 30 and CAP_MARGIN 20 | global route | -5.9 at global route, at u_slice1/scan_en (a flow-only path) | | met with 10 ps margin, 391 buffers at global route | none after 5 extra passes | not run | 158 slew repairs at global route (top-10b: 28) | routing.rst |
 
 Pictures: aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree), aoe_top_cts.png (top-9 after the tree, which replaced the picture of top-6), aoe_slice_final.png (slice-5, routed) and aoe_top_final.png (top-10b, routed, 302 router violations left).
