@@ -24,6 +24,8 @@ The equiv row is marked 'tool:': sign-off compares the 32 partition scan_in pins
 [[inserted]] entry takes only the top's ports (it refused u_slice*/scan_in*), so the rewiring that the scan stitch
 does after synthesis cannot be declared; the partition's own equiv (scan_in unused with scan_en at 0) and
 `make check-scan-shift` on the final netlists stand in.
+Since top-10b the top's flow also keeps 30% of slew and 20% of load in hand in its repair (commit 1b0d0d3, for the
+extracted slews above); that flow has run to global route only (top-12, runs/routing.rst).
 The RTL is frozen at commit **f1b728f** (below); later commits changed the flow, the bench and the records.
 The figures below name their runs; the records are in runs/.
 
