@@ -152,3 +152,10 @@ Flat timing's worst setup endpoints lie inside the partitions, behind their inpu
 (u_slice2/rd_data_q[16] -121.7 ps, u_slice3/u_atomic.g_compare[1].word[60] -107.1 ps), and one scan input inside a
 partition is timed at the functional period (u_slice0/ord_drained_q[58]/SI -109.0 ps): flat, the top's share of
 those paths is longer than the budgets that the partition was built to.
+The worst flat path (build/checks/flat_timing/slow_func.setup_path) starts at the top's u_issue.return_tag[2],
+whose clock reads 553.9 ps on the late side, and ends at u_slice2/rd_data_q[16], whose clock reads 428.8 ps on the
+early side (23.0 ps of reconvergence credit back): with the 5% derates, about 100 ps against the path; then 220 ps
+of wire behind a BUFx5 that drives 50.6 fF at 128 ps of slew into u_slice2's pin, and five hold buffers inside the
+partition on that input (about 145 ps).
+Clock balance between the top's late flops and the partition's early ones and the long net are physical causes;
+no RTL change follows from it.
