@@ -41,8 +41,8 @@ def read_chains(top_path, slice_path):
         inner = [name for name in chain if "/" in name]
         outer = [name for name in chain if "/" not in name]
         expected = [f"{partition}/{name}" for name in segments[index % len(segments)]]
-        if chain[len(outer):] != expected or inner != expected:
-            raise Failed(f"chain {index} does not end in segment {index % len(segments)} of {partition} "
+        if chain[:len(inner)] != expected or inner != expected:
+            raise Failed(f"chain {index} does not begin with segment {index % len(segments)} of {partition} "
                          f"as the partition's chain list gives it")
         top_flops += outer
     return [len(chain) for chain in chains], top_flops, segments, sorted(partitions)

@@ -43,6 +43,11 @@ export AOE_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_AS
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 
+# wire estimates: signal wire capacitance times 1.2 over the platform's, so that the global-route estimate
+# is not optimistic against sign-off's extraction (flow/aoe_top/set_rc.tcl, measured on top-10b)
+export LAYER_PARASITICS_FILE = $(AOE_ROOT)/flow/aoe_top/set_rc.tcl
+export AOE_WIRE_CAP_SCALE = 1.2
+
 # routing: M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -23,9 +23,13 @@ set spine_right [expr { $width - $left - $partition_width }]
 aoe_place_edge north $spine_left $spine_right {M5 M7} [aoe_signal_pins {link_req_* link_wr_* link_cpl_*}]
 # The memory pins stop 5 um short of the partitions. Pins beside a partition's corner can leave
 # only westward or eastward through the south channel's end, where global routing overflowed.
+# Each memory bus is spread over the whole span: with the buses side by side, mem_rd_data's 512
+# pins stood in the east third, and the return-data registers with their hold cells behind them
+# filled 86% of the band x 185 to 205 um, y 0 to 12 um on top-10b (8% at x 120 to 140 um), where
+# 104 of the 302 router violations that its capped route left stood (runs/routing.rst).
 set memory_margin 5.0
 aoe_place_edge south [expr { $spine_left + $memory_margin }] [expr { $spine_right - $memory_margin }] {M5 M7} \
-  [aoe_signal_pins {mem_req_* mem_wr_* mem_rd_*}]
+  [aoe_spread_buses [aoe_signal_pins {mem_req_* mem_wr_* mem_rd_*}]]
 
 set middle_low [expr { $bottom + $channel + $partition_height }]
 set middle_high [expr { $height - $bottom - $partition_height }]

@@ -21,6 +21,27 @@ proc aoe_signal_pins { patterns } {
   return $names
 }
 
+# the same pins with each bus spread evenly over the whole span: pins sorted by their place within their
+# own bus, as a fraction of its width, so that the bits of one bus stand among the bits of the others
+proc aoe_spread_buses { names } {
+  set buses {}
+  foreach name $names {
+    regexp {^(.*?)(?:\[\d+\])?$} $name -> bus
+    dict lappend buses $bus $name
+  }
+  set keyed {}
+  set order 0
+  dict for {bus members} $buses {
+    set count [llength $members]
+    set index 0
+    foreach name $members {
+      lappend keyed [list [expr { ($index + 0.5) / $count }] [incr order] $name]
+      incr index
+    }
+  }
+  return [lmap item [lsort -real -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+}
+
 # bus by bus in netlist order, bits ascending
 proc aoe_compare_bits { a b } {
   regexp {^(.*?)(?:\[(\d+)\])?$} $a -> bus_a bit_a

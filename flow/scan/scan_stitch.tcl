@@ -1,6 +1,6 @@
 # Chains are stitched by location after global placement. ::scan_level is slice (eight segments between
-# scan_in[j] and scan_out[j]) or top (32 chains, each through a share of the top's flops, a lockup latch and
-# segment i mod 8 of partition i div 8). The chain list goes to build/<level>/scan_chains.json.
+# scan_in[j] and scan_out[j]) or top (32 chains, each through segment i mod 8 of partition i div 8, a lockup
+# latch and a share of the top's flops). The chain list goes to build/<level>/scan_chains.json.
 set scan_root [file normalize [file join [file dirname [info script]] .. ..]]
 set ::scan_block [ord::get_db_block]
 set ::scan_db [ord::get_db]
@@ -162,14 +162,21 @@ proc scan_reconnect {pin net} {
     $pin connect $net
 }
 
-# lockup latch on the clock of the flop ahead of it, open while that clock is low
-proc scan_lockup {flop} {
+# lockup latch on the clock of the flop ahead of it, open while that clock is low; for a partition ahead of
+# it, on the partition's clock pin, at that pin
+proc scan_lockup {flop {clock_pin CLK}} {
+    set flavour L
     regexp {_ASAP7_75t_(\w+)$} [[$flop getMaster] getName] -> flavour
     set latch [odb::dbInst_create $::scan_block [$::scan_db findMaster DLLx1_ASAP7_75t_$flavour] "scan_lockup_[incr ::scan_serial]"]
-    set location [$flop getLocation]
-    $latch setLocation [lindex $location 0] [lindex $location 1]
+    set clock [$flop findITerm $clock_pin]
+    if {[[$flop getMaster] isBlock]} {
+        set place [scan_center $clock]
+    } else {
+        set place [$flop getLocation]
+    }
+    $latch setLocation [expr {int([lindex $place 0])}] [expr {int([lindex $place 1])}]
     $latch setPlacementStatus PLACED
-    [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+    [$latch findITerm CLK] connect [$clock getNet]
     return $latch
 }
 
@@ -227,6 +234,23 @@ proc scan_port_end {name} {
         set net [$pin getNet]
     }
     return [list $pin NULL NULL]
+}
+
+# the input port that feeds a pin, through buffers, or ""
+proc scan_port_feeding {pin} {
+    set net [$pin getNet]
+    for {set step 0} {$step < 8 && $net ne "NULL"} {incr step} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![scan_is_buffer [$driver getInst]]} {
+            return ""
+        }
+        set net [[lindex [scan_inputs [$driver getInst]] 0] getNet]
+    }
+    return ""
 }
 
 # an output port takes the chain in place of its tie-off
@@ -507,23 +531,44 @@ if {$::scan_level eq "slice"} {
                 lappend runs $main_piece
             }
 
-            set net [scan_port_net "scan_in\[$i\]"]
-            set names {}
-            foreach run $runs {
-                set run [scan_safe_end $run]
-                set latch [scan_lockup [lindex $run end]]
-                set net [scan_link $net [concat $run [list $latch]]]
-                lappend names {*}[lmap inst $run { $inst getName }]
-            }
-            set slice_pin [$partition findITerm "scan_in\[$j\]"]
-            scan_reconnect $slice_pin $net
-
+            # The partition's segment comes first, fed by the top's scan_in port as the RTL wires it; the top's
+            # share follows the partition's scan_out, behind a lockup latch on the partition's clock, and
+            # drives the top's scan_out port. Only the nets into the scan_out ports change from the RTL.
             lassign [scan_port_end "scan_out\[$i\]"] pin old driver
             if {$driver eq "NULL" || [$driver getInst] ne $partition || [[$driver getMTerm] getName] ne "scan_out\[$j\]"} {
                 error "scan stitch: scan_out\[$i\] is not driven by [$partition getName]/scan_out\[$j\]"
             }
-            foreach name [lindex $segment_flops $j] {
-                lappend names "[$partition getName]/$name"
+            if {[scan_port_feeding [$partition findITerm "scan_in\[$j\]"]] ne "scan_in\[$i\]"} {
+                error "scan stitch: [$partition getName]/scan_in\[$j\] is not fed by the port scan_in\[$i\]"
+            }
+            set names [lmap name [lindex $segment_flops $j] { string cat [$partition getName] / $name }]
+
+            set net [odb::dbNet_create $::scan_block "scan_net_[incr ::scan_serial]"]
+            scan_reconnect $driver $net
+            set latch [scan_lockup $partition clk]
+            set net [scan_link $net [list $latch]]
+            # a latch after each run but the last, whose last flop drives the port on the ports' clock
+            foreach run $runs {
+                set last_run [expr {$run eq [lindex $runs end]}]
+                set run [scan_safe_end $run]
+                set elements $run
+                if {!$last_run} {
+                    lappend elements [scan_lockup [lindex $run end]]
+                }
+                set net [scan_link $net $elements]
+                lappend names {*}[lmap inst $run { $inst getName }]
+            }
+            set port [$::scan_block findBTerm "scan_out\[$i\]"]
+            if {$pin eq $port} {
+                set buffer [scan_port_buffer $port]
+                set outside [odb::dbNet_create $::scan_block "scan_net_[incr ::scan_serial]"]
+                scan_reconnect $port $outside
+                [$buffer findITerm Y] connect $outside
+                set pin [$buffer findITerm A]
+            }
+            scan_reconnect $pin $net
+            if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+                odb::dbNet_destroy $old
             }
             lappend chains $names
         }

@@ -24,7 +24,7 @@ set_load 2.3 [all_outputs]
 
 # clk ports, 40% of the period outside
 set outside [at_mean_arrival clk]
-set clk_inputs [get_ports -filter "direction == input" {link_* mem_* rst_n scan_en scan_in*}]
+set clk_inputs [get_ports -filter "direction == input" {link_* mem_* scan_en scan_in*}]
 set clk_outputs [get_ports -filter "direction == output" {link_* mem_* scan_out*}]
 set_input_delay {*}$outside -max 4000 $clk_inputs
 set_input_delay {*}$outside -min 0 $clk_inputs
@@ -33,8 +33,8 @@ set_output_delay {*}$outside -min 0 $clk_outputs
 
 # ring_clk ports, 40% of the period outside
 set ring_outside [at_mean_arrival ring_clk]
-set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_in_* ring_rst_n}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_* ring_rst_n}]
+set_input_delay {*}$ring_outside -max 4000 [get_ports ring_in_*]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring_outside -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
@@ -44,3 +44,9 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 # period after the launching edge.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# asynchronous resets
+# rst_n and ring_rst_n are asynchronous at the pins in every mode and only reach the first stage of their
+# two-flop reset synchronizers, so, as in functional mode, one clk period bounds them and they have no hold
+# requirement
+set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
