@@ -6,7 +6,7 @@
 # 3.1 ps optimistic and 17.4 ps pessimistic at the median; resistance times 1.3 as well made it only more
 # pessimistic (14.7 to 82.9 ps), so resistance stays as the platform gives it (runs/routing.rst).
 # The clock's wire figure for estimates before global route (set_wire_rc -clock) stays the platform's.
-set aoe_wire_cap_scale [expr { [info exists ::env(AOE_WIRE_CAP_SCALE)] ? $::env(AOE_WIRE_CAP_SCALE) : 1.0 }]
+set ::aoe_wire_cap_scale [expr { [info exists ::env(AOE_WIRE_CAP_SCALE)] ? $::env(AOE_WIRE_CAP_SCALE) : 1.0 }]
 rename set_layer_rc aoe_platform_set_layer_rc
 rename set_wire_rc aoe_platform_set_wire_rc
 proc set_layer_rc { args } {
