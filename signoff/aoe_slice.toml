@@ -14,10 +14,11 @@ sdc = ["flow/sdc/aoe_slice.sdc"]
 name = "shift"
 sdc = ["flow/sdc/aoe_slice_shift.sdc"]
 
-# every port is registered inside, and the top takes 60% of the period on both sides
+# every port is registered inside; the top takes at least 60% of the period on both sides, and its shortest
+# share into a port is at most 13% (115 ps at hdr_valid), flow/sdc/aoe_slice.sdc
 [[timing.port]]
 name = "*"
-input_pct = [0, 60]
+input_pct = [13, 60]
 output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.3

@@ -25,13 +25,32 @@ if {![info exists ::env(SDC_FOR_VIEWS)]} {
 }
 set_load 2.3 [all_outputs]
 
-# partition ports, 60% of the period outside
+# partition ports
+# Each group's budget is the top's share of its flat paths on the routed top with this partition (top-10b with
+# slice-5, scripts/port_budgets.py), plus 10 ps, at least the 60% of the period that the plan gave the top and
+# at most 740 ps, which leaves a port buffer, a gate and the register's setup inside. The minimum input delay is
+# the top's shortest share less 6 ps, the amount by which hold inside a block reads worse flat than alone.
 set outside [at_mean_arrival clk]
-set inputs [lmap port [all_inputs -no_clocks] { if {[get_name $port] eq "scan_en"} continue; set port }]
-set_input_delay {*}$outside -max 565 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set input_budgets {
+    cfg_hold_threshold 565 50    cmd_credit 565 5      cpl_credit 565 20     hdr_addr 740 35
+    hdr_cmp_data 740 95          hdr_cmp_valid 565 90  hdr_cpl 740 55        hdr_epoch 740 90
+    hdr_opcode 740 60            hdr_operand 740 30    hdr_set 710 55        hdr_slot 740 105
+    hdr_stream 740 65            hdr_tag 740 45        hdr_valid 740 115     ord_drained 565 10
+    rd_atag 565 65               rd_data 740 80        rd_valid 565 60       rst_n 565 0
+    scan_in 565 0
+}
+foreach {group late early} $input_budgets {
+    set_input_delay {*}$outside -max $late [get_ports $group*]
+    set_input_delay {*}$outside -min $early [get_ports $group*]
+}
+set output_budgets {
+    cmd_complete 740   cmd_kind 740   cmd_valid 740   cpl_valid 740
+}
 set_output_delay {*}$outside -max 565 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+foreach {group late} $output_budgets {
+    set_output_delay {*}$outside -max $late [get_ports $group*]
+}
 
 # scan_en is static in both modes, so only the flow times it, and it gets the whole cycle for its buffer tree
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
