@@ -69,7 +69,7 @@ A random 32-bit word enters scan_in at every cycle, and scan_out is read after e
 chain plus 256 cycles.
 
 The chain lengths come from both chain lists.
-Before the build, the check holds the lists to the netlists: chain i must end in segment i mod 8 of partition
+Before the build, the check holds the lists to the netlists: chain i must begin with segment i mod 8 of partition
 u_slice(i div 8) exactly as the partition's list gives it, every listed name must be a flop of its level, every
 scan flop must be listed once, and no plain flop may remain.
 A stale list therefore fails here rather than in simulation.
@@ -82,8 +82,9 @@ Lockup latches are open while their clock is low and add no cycle.
 For a chain that fails, the check prints the delay and inversion that scan_out shows instead, if any fits.
 
 The bad inputs are a toy design of four partition copies, two segments each, eight chains (a ring_clk flop and a
-clock gate included): a lockup latch fed from scan_in so that the chain skips a flop, an inverter in a chain, a
-chain list that moves a flop to another chain, and one that leaves a flop out.
+clock gate included): a lockup latch fed from scan_in so that the chain skips the partition's segment, an
+inverter in a chain, a chain list that moves a flop to another chain, one that puts the top's share ahead of the
+segment, and one that leaves a flop out.
 
 Reset
 -----
@@ -200,7 +201,7 @@ clock-flat    FAIL   not judged (ideal clocks, no tree, no parasitics)
 The scan build took about 280 s for 131,000 cells, and the shift itself under a second.
 The worst placed hold endpoints are fakeregfile write-data pins, without a tree or wires.
 With the partition placed again and the top not, ``make checks CHECK_STAGE=3_place`` fails scan-shift before
-simulation, because the top's chain list no longer ends in the partition's segments.
+simulation, because the top's chain list no longer matches the partition's segments.
 A chain in the real top netlist whose second flop was given the first flop's SI fails the scan check, one flop
 short and with the opposite inversion.
 

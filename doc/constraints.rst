@@ -110,11 +110,67 @@ An output path of register and port buffer needs about 140 ps, or 175 ps.
 The 348 ps that remains after the uncertainty covers either twice, with room for the port registers' spread
 of clock arrival and a longer wire.
 
+Port budgets from flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 60% split was an estimate.
+On the first routed top (top-10b with slice-5) flat timing missed setup by 121.7 ps inside u_slice2 behind
+rd_data, while each level met its own constraints, so the budgets are now taken from the flat paths.
+scripts/port_budgets.py loads both routed netlists with their SPEF in OpenSTA, one corner a session, reads the
+data arrival at the loads of every input port of every copy and the required time at the driver of every
+output port, and turns them into the partition's frame:
+
+=============== ===============================================================================================
+Budget          Derivation
+=============== ===============================================================================================
+input, late     arrival (late, slow) - clk at the copy's pin (early) - reference insertion (late, 1.05 x 262 ps)
+input, early    arrival (early, fast) - clk at the copy's pin (late) - reference insertion (early, 0.95 x 152 ps)
+output, late    941 - 28 + reference insertion (early) - (required, setup - clk at the copy's pin, late)
+output, early   reference insertion (late) + 8 - (required, hold - clk at the copy's pin, early)
+=============== ===============================================================================================
+
+The reference is the register at the partition's mean clock arrival (at_mean_arrival), whose insertion comes
+from the partition's clock_insertion files.
+The worst pin of the four copies sets each group.
+The common part of the trunk earns no credit here, which leaves the derivation pessimistic by up to 10% of
+the trunk's shared latency.
+
+The late budgets get 10 ps of margin for the top's next run, and stay within 565 ps (the plan's 60%) and
+740 ps.
+Above 740 ps the partition keeps less than a port buffer, a gate and the register's setup with the derate and
+uncertainty (153 ps at the mean register), so a group whose flat share is longer must be shortened at the top:
+hdr_cmp_data (810.5 ps, the merge macros' read data across the spine), hdr_operand (778.0), rd_data (770.9),
+hdr_stream (761.1), hdr_valid (752.8) and hdr_addr (751.9) on top-10b, and cpl_valid (823.7) on the way out.
+The early budgets are the top's shortest share less 6 ps, the amount by which hold inside a block read worse
+flat than alone on this machine, rounded down to 5 ps.
+They replace the zero minimum that put hold buffers into every input path that flat timing does not need.
+The shift SDC takes the same minimums, since the top drives those inputs from the same registers and tree.
+The early output figures were all negative (the top's capture registers clock up to 259 ps after the
+partition's), so the minimum output delay stays 0 and the top repairs the hold of those paths itself.
+
+========================= ======== ======== ============================ ======== ========
+Input group               Late     Early    Input group                  Late     Early
+========================= ======== ======== ============================ ======== ========
+hdr_valid                 740      115      hdr_cmp_valid                565      90
+hdr_opcode                740      60       hdr_cmp_data                 740      95
+hdr_stream                740      65       rd_valid                     565      60
+hdr_tag                   740      45       rd_atag                      565      65
+hdr_addr                  740      35       rd_data                      740      80
+hdr_operand               740      30       ord_drained                  565      10
+hdr_set                   710      55       cfg_hold_threshold           565      50
+hdr_slot                  740      105      cmd_credit                   565      5
+hdr_cpl                   740      55       cpl_credit                   565      20
+hdr_epoch                 740      90       rst_n, scan_in               565      0
+========================= ======== ======== ============================ ======== ========
+
+Outputs keep 565 ps late, except cmd_valid, cmd_kind, cmd_complete and cpl_valid, which fan out across the top
+and get 740 ps.
+The figures of a run stand in runs/.
+
 In shift, every port of the partition takes 6.0 ns (60%) outside.
-The top's lockup latch ahead of scan_in opens at the falling edge, so a chain reaches the partition 5 ns after
-the clock edge plus the latch and the wire, which 6.0 ns covers.
-On the way out, scan_out leaves the partition by 4.0 ns, and the top's own 4.0 ns budget at scan_out then
-leaves about 2 ns for the wire across the top.
+Each chain enters the partition straight from the top's scan_in port, which has 4.0 ns outside the top.
+On the way out, scan_out feeds a lockup latch on the partition's clock at the top, which opens at the falling
+edge, 5 ns after the edge that launched it.
 
 Clock domain crossings
 ----------------------
@@ -180,14 +236,17 @@ scan_stitch.tcl orders the flops by location and connects QN to the next SI:
 * aoe_slice: eight segments from scan_in[j] to scan_out[j], of equal length to within one flop.
   Each segment lies in a wedge of its own around the scan pins and runs out on one half and back on the
   other.
-* aoe_top: 32 chains. Chain i runs from scan_in[i] through a share of the top's flops, a lockup latch and
-  segment i mod 8 of partition i div 8 to scan_out[i].
+* aoe_top: 32 chains. Chain i runs from scan_in[i] through segment i mod 8 of partition i div 8, a lockup
+  latch and a share of the top's flops to scan_out[i].
+  The partition's scan_in pin stays on the port, as the RTL wires it, so only the nets into the scan_out ports
+  differ from the RTL, and sign-off's equivalence holds them as inserted ports.
   The shares make every chain, the segment included, the same length to within one flop.
   The top's flops go to the partition whose scan pins are nearest, as far as the shares allow.
-* The ring_clk flops stand between the first clk flop of a chain and the rest, so that every chain starts and
-  ends on clk and the scan ports stay in the clk domain.
+* The ring_clk flops stand between the first clk flop of a top share and the rest, so that every chain ends on
+  clk and the scan ports stay in the clk domain.
 * A lockup latch (DLLx1, open while its clock is low, on the clock of the flop ahead of it) stands wherever a
-  chain changes clock and ahead of each partition.
+  chain changes clock and behind each partition's segment, where it takes the partition's clock pin.
+  The last flop of a chain drives scan_out directly.
   The latches are named scan_lockup\_\*.
 * No run ends on a synchronizer's first stage, which in func would then drive a latch or a port beside its
   second stage.

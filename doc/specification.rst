@@ -453,12 +453,12 @@ A single TRIVIUM stream cipher can serve at most 32 scan chains ("Security Techn
 That limit fixes the block at 32 chains, all of equal length.
 
 Each partition holds eight chain segments of about 3,600 / 8 = 450 flops.
-Chain i starts in the top, crosses a share of the top's flops, and ends in segment i mod 8 of partition i div 8.
+Chain i starts in segment i mod 8 of partition i div 8, which scan_in[i] feeds directly, and ends in a share of the top's flops.
 Chains 0 to 7 therefore run through u_slice0 and chains 24 to 31 through u_slice3.
 With F_top flops in the top, a chain is F_top / 32 + 450 flops long, and no two chains differ by more than two flops.
 
 A lockup latch is inserted wherever a chain passes from one clock to another (clk and ring_clk)
-or from the top into a partition, because the trees differ in latency even when the clocks are driven in phase.
+or from a partition into the top, because the trees differ in latency even when the clocks are driven in phase.
 The project's own odb scripts replace the flops by scan flops and connect each chain in placement order.
 Every clock gate is an explicit aoe_icg instance whose test enable is scan_en.
 scan_en is low in func.

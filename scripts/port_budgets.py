@@ -86,7 +86,7 @@ def main():
         slow_clocks, slow_ports, slow_untimed = run(args, "slow", work)
         fast_clocks, fast_ports, fast_untimed = run(args, "fast", work)
     except (check_flat.Failed, subprocess.TimeoutExpired) as error:
-        print(f"FAIL port-budgets: {error}")
+        print(f"port budgets failed: {error}")
         return 1
     slow_mean, slow_early = insertion(args.insertion_slow)
     fast_mean, fast_early = insertion(args.insertion_fast)
@@ -124,7 +124,7 @@ def main():
         print(f"{name:22} {entry['direction']:4} {entry['pins']:5} {entry['max']:8.1f} {low:>8}  {entry['worst']}")
     for name in sorted(set(slow_untimed) | set(fast_untimed))[:20]:
         print(f"untimed: {name}")
-    print(f"PASS port-budgets: {len(groups)} groups from {len(slow_ports)} pins")
+    print(f"port budgets: {len(groups)} groups from {len(slow_ports)} pins")
     return 0
 
 
