@@ -42,6 +42,7 @@ export AOE_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_AS
 # scan_en tree)
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
+export POST_GLOBAL_ROUTE_TCL = $(AOE_ROOT)/flow/hooks/global_route.tcl
 
 # wire estimates: signal wire capacitance times 1.2 over the platform's, so that the global-route estimate
 # is not optimistic against sign-off's extraction (flow/aoe_top/set_rc.tcl, measured on top-10b)
