@@ -141,6 +141,8 @@ Above 740 ps the partition keeps less than a port buffer, a gate and the registe
 uncertainty (153 ps at the mean register), so a group whose flat share is longer must be shortened at the top:
 hdr_cmp_data (810.5 ps, the merge macros' read data across the spine), hdr_operand (778.0), rd_data (770.9),
 hdr_stream (761.1), hdr_valid (752.8) and hdr_addr (751.9) on top-10b, and cpl_valid (823.7) on the way out.
+hdr_valid takes 680 ps, since it reaches buffer_count through a port buffer and four gates: at 740 ps that path
+missed by 48 ps at the partition's global route (slice-6a), while every other group kept 20 ps or more.
 The early budgets are the top's shortest share less 6 ps, the amount by which hold inside a block read worse
 flat than alone on this machine, rounded down to 5 ps.
 They replace the zero minimum that put hold buffers into every input path that flat timing does not need.
@@ -151,7 +153,7 @@ partition's), so the minimum output delay stays 0 and the top repairs the hold o
 ========================= ======== ======== ============================ ======== ========
 Input group               Late     Early    Input group                  Late     Early
 ========================= ======== ======== ============================ ======== ========
-hdr_valid                 740      115      hdr_cmp_valid                565      90
+hdr_valid                 680      115      hdr_cmp_valid                565      90
 hdr_opcode                740      60       hdr_cmp_data                 740      95
 hdr_stream                740      65       rd_valid                     565      60
 hdr_tag                   740      45       rd_atag                      565      65
