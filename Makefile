@@ -8,6 +8,7 @@ export AOE_ROOT AOE_BUILD
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/handoff.mk
 -include model/model.mk
 
 PYTEST ?= /usr/bin/python3 -m pytest
@@ -22,6 +23,7 @@ help:
 	@echo "make LEVEL-STAGE   flow stage of aoe_slice or aoe_top (synth floorplan place cts route finish)"
 	@echo "make model         the Murphi models (outside CI)"
 	@echo "make signoff       every level to GDS and the whole sign-off (outside CI)"
+	@echo "make handoff       hand-off views of both levels from their final databases, and their read-back checks"
 
 ci:
 	bash scripts/ci.sh
