@@ -89,7 +89,9 @@ ring_rst_n                    ring   asynchronous               4.0 ns
 
 The link, memory and ring budgets are the specification's limits.
 The scan ports, and every port in shift, take 40% of their clock's period outside the block, rounded up.
-In shift the tester holds both resets high, and they are timed as ordinary inputs.
+In shift the tester holds both resets high.
+They stay asynchronous, with the same 941 ps bound and no hold requirement as in func, since they reach only the
+first stage of their synchronizers in every mode.
 scan_en is static in both modes, and sign-off holds it.
 Only the flow times it, with no delay outside, so that its buffer tree to every scan flop gets the whole cycle.
 The partition treats its scan_en the same way.

@@ -5,7 +5,9 @@ Before design work began, independent readers who were given only the requiremen
 tried to break the plan by taking concrete cases through it step by step.
 Each fault they could demonstrate is listed here with the case that shows it, the change made to the plan,
 and where it is checked.
-Runs that need a routed database say so where they have not run yet.
+Every +test= entry below runs in sign-off's bench at both levels and in its gate-level simulation of the
+synthesized and final netlists, and both passed on slice-5 and on top-10b.
+Where a row needs a placed or routed database, its last column gives what that run showed.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +69,9 @@ Runs that need a routed database say so where they have not run yet.
        and 21,000 cells including 3,600 scan flops need about 6,470 um² at 54%.
      - serious
      - Before the first synthesis the partition is about 95 x 72 um, and its macros stand in four columns of two.
-     - First synthesis (runs/synthesis.rst: 21,005 cells, outline 102.7 x 78.0 um), floorplan check in CI
+     - First synthesis (runs/synthesis.rst: 21,005 cells, outline 102.7 x 78.0 um), floorplan check in CI.
+       slice-5 was routed at that outline with its macros in four columns of two and no router violation, and
+       make check-utilization reads 68.5% of the core (bound 70%)
    * - 8
      - A row of nine 8.36 um merge macros is 75 um wide, more than the 65 um spine,
        and the 1,615 pins on a long edge need about 89 um of M5 and M7.
@@ -78,7 +82,11 @@ Runs that need a routed database say so where they have not run yet.
        The floorplan check's pin item passes on every top placement. The pins did crowd global routing at two places:
        the link pins over the completion macros at the north edge (top-7) and the memory pins beside u_slice1 (top-8);
        with the completion pair 4.32 um below the edge and the memory pins 5 um short of the partitions,
-       top-9 routed globally with no overflow. Its detailed route had not finished at the end of this pass
+       top-9 routed globally with no overflow.
+       top-10b also routed globally with no overflow, and its detailed route, capped at four passes, left 302
+       violations, 104 of them in the south edge's band at x 180 to 220 um, where the memory pins and their hold cells
+       stand (runs/routing.rst). The memory buses have since been spread evenly along the south edge, which no recorded
+       run has routed
    * - 9
      - The clock pin at the southwest corner fell inside a partition.
        Above a partition the top may use only M7, whose tracks run north to south, so the clock could not reach the spine.
@@ -87,8 +95,10 @@ Runs that need a routed database say so where they have not run yet.
        and that route is included in the 595 ps insertion.
      - Clock tree runs top-4 to top-9 (runs/clock_tree.rst, runs/routing.rst): the trunk from the corner along the south
        channel gave 589.7 ps insertion and 94.8 ps skew through the hierarchy with placement parasitics (top-4), and
-       604.5 ps and 94.5 ps on top-9 at global route, over the insertion bound by 9.5 ps. The flat script has not judged
-       it, since the top has no routed parasitics yet
+       604.5 ps and 94.5 ps on top-9 at global route, over the insertion bound by 9.5 ps.
+       top-10b, with the macros' clock buffers one level up, gave 578.4 ps and 85.4 ps at global route. On its extracted
+       layout sign-off's clocks check passed insertion and skew through the hierarchy, and make check-clock-flat read
+       563 ps and 99 ps at the slow corner and 357 ps and 66 ps at the fast corner
    * - 10
      - The top came out of reset holding full header credits while the partitions were still in reset,
        and the first header was written into a slice input register that was being cleared.
@@ -100,7 +110,7 @@ Runs that need a routed database say so where they have not run yet.
      - serious
      - The slice input holds four headers and is passed straight through when empty, with four credits.
        The top's command and completion queues also hold four.
-     - +test=lookups, +test=latency
+     - +test=lookups, +test=latency; sign-off's bench measures 4.0 lookups a cycle (bench_lookups_per_cycle)
    * - 12
      - The ring has no flow control, and a node in reset still took bytes and could come out of reset in the middle of a frame.
      - serious
@@ -123,20 +133,22 @@ Runs that need a routed database say so where they have not run yet.
      - A clock-gated register bank received no edge during a synchronous reset and kept its old contents.
      - minor
      - A domain's clock gates are held enabled while that domain is in reset.
-     - +test=reset with the counters read after the reset
+     - +test=reset with the counters read after the reset; make check-x-reset, a four-state run in which no control
+       output is unknown after reset (0 of 1,801 samples of 9 outputs)
    * - 16
      - With the IR limit divided as 1.0% in a partition and 2.0% at the top, the 33 mW of macros in the spine
        would use most of the top's share by themselves.
      - minor
      - The limit is divided as 0.5% in a partition, which takes its supply over its M6 pins, and 2.5% at the top.
-     - Signoff ir at both levels, with the activity of +test=workload: aoe_slice passed on slice-5 (within its 0.5%);
-       aoe_top not run yet
+     - Signoff ir at both levels, with the activity of +test=workload: aoe_slice passed on slice-5 (within its 0.5%),
+       and aoe_top passed on top-10b from the 108 feed points of each rail, VDD 2.44% (17.1 mV, at u_slice2) and
+       VSS 1.85% against 2.5%
    * - 17
      - The fakeregfile Verilog models in the kit have wrong ports and combine writes by OR, so simulations with them prove nothing.
      - minor
      - The project models the two-port masked macros itself, from the pins in the LEF and Liberty files.
      - Every bench run, on RTL and netlists: aoe_slice's gatesim passed all 24 runs on slice-5's netlists, after the bench's
-       reads of absent lines were fixed (Sign-off runs record)
+       reads of absent lines were fixed, and aoe_top's passed all 24 on top-10b's netlists (Sign-off runs record)
    * - 18
      - Unless the hash is a bijection of line bits 7:0 for every tag, two lines with equal tags can fall into one set.
      - minor
@@ -151,7 +163,9 @@ Runs that need a routed database say so where they have not run yet.
      - After the macro output, the compare at edge 3 has only about 620 ps, and giving it a second cycle would break the seven-cycle bound.
      - minor
      - The path is built from LVT and SLVT cells.
-     - Placed timing run (runs/placement.rst: the compare path ends 66 ps early in aoe_slice), +test=latency
+     - Placed timing run (runs/placement.rst: the compare path ends 66 ps early in aoe_slice), +test=latency.
+       aoe_slice met setup at sign-off on slice-5 (+15.8 ps, extracted, 5% OCV), and sign-off's bench measures
+       7 cycles from header to memory request (bench_latency_cycles)
    * - 21
      - The rule that a plain write merges into a pending line does not say what happens when the line is held by an atomic,
        a release, or an open write of a different stream or epoch.
@@ -213,4 +227,6 @@ Each was taken to a directed test, an assertion or a run on the design as it sta
      - minor
      - The top's drop analysis draws each partition's power, as its own sign-off run measures it on the workload, at its M6 pins
        (Integration chapter).
-     - Signoff ir at aoe_top, which takes a hardened block's power from the block's own run
+     - Signoff ir at aoe_top, which takes a hardened block's power from the block's own run.
+       On top-10b it drew each aoe_slice at its own 61.63 mW, within 361.38 mW on the workload, and passed with
+       VDD 2.44% and VSS 1.85%

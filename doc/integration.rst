@@ -2,9 +2,10 @@ Integration
 ===========
 
 One Sanukite-AOE stands in front of the memory interface of each of the accelerator's 18 link ports.
-The link layer connects on the north edge, the memory fabric on the south edge, and the register ring,
-the scan ports and the clocks on the west edge and at the southwest corner.
+The link layer connects on the north edge and the memory fabric on the south edge.
+The register ring and the scan ports are on the west edge, and clk and rst_n enter at the southwest corner.
 The rules below are the chip's share of the block's guarantees.
+Figures name their runs: slice-5 for the partition, and top-10b for the top with slice-5's views.
 
 Memory fabric
 -------------
@@ -21,52 +22,6 @@ A reset also clears the block's read tags, so the fabric must drop every request
 that it holds from before the reset, before rst_n rises.
 A read of an atomic that returned after the reset would otherwise be taken by a new atomic with the same tag.
 
-Clocks and resets
------------------
-
-clk and rst_n are brought to the southwest corner, where the chip's clock comes down.
-The block's insertion limit of 595 ps is counted from the clk pin there.
-ring_clk and ring_rst_n enter on the west edge.
-In func the two clocks are asynchronous (1.0625 GHz and 200 MHz).
-In shift the chip drives both in phase from the 100 MHz scan clock of the tester.
-
-Each reset pulse must last 16 cycles of the slower clock or more, which is 80 ns in func.
-Either reset may be asserted alone while the other domain runs.
-A reset of the clk domain discards the headers, data beats and completions that the block holds,
-so the link layer must not wait for the completion of a request sent before that reset.
-The link layer must also drop the unsent data beats of headers sent before the reset, since each WRITE,
-WRITE_RELEASE and CAS after the reset takes the next beat of link_wr.
-
-Floorplan and power
--------------------
-
-The block is about 310 x 165 um, and its exact outline, pins and feed points are given in the Floorplan chapter.
-Signals use M1 to M7 and the block's power mesh uses M8 and M9 over the whole die,
-so chip signals cannot cross over the block.
-Link and memory pins are on M5 and M7 over the middle 120 um of the north and south edges.
-
-Supply reaches the block at feed points that represent the chip's bumps.
-Its IR limit of 3% per rail is counted from these points, so the chip's own drop up to the bumps is outside it.
-The top's drop analysis draws every partition's power at its M6 pins: the power that the partition's own
-sign-off run measures on the bench workload, macros included.
-The spine's fakeregfile_128x64 macros are counted at 3.0 mW each.
-
-===== ======= ======================================================
-Net   Layer   Feed points
-===== ======= ======================================================
-VDD   M9      Coordinates as listed in the Floorplan chapter
-VSS   M9      Coordinates as listed in the Floorplan chapter
-===== ======= ======================================================
-
-Scan
-----
-
-The block has 32 scan chains, scan_in[i] to scan_out[i].
-They are fed by the chip's encrypted test access, which sits outside the block and uses one keystream for all of them.
-A single TRIVIUM stream cipher serves at most 32 chains ("Security Techniques for Test Infrastructures", résumé, section 4).
-The chains are balanced to within two flops, and their lengths are given in the Specification chapter.
-scan_en must be low in func.
-
 Register ring
 -------------
 
@@ -81,18 +36,366 @@ plus any register stages that the chip adds between nodes.
 A time-out of 128 cycles (640 ns) covers the ring with margin.
 A request repeated after a time-out is harmless, because every writable register takes the value written.
 
+Pins and budgets
+----------------
+
+The die is 326.430 x 176.850 um, the outline at RTL freeze.
+Signals use M1 to M7 and the power mesh covers the whole die on M8 and M9, so chip signals cannot cross the block.
+Positions are in um from the lower left corner of the die (flow/aoe_top/pins.tcl, read on top-10b's floorplan).
+
+======================================= ====== ===== ======= ============================================
+Ports                                   Edge   Pins  Layers  Position
+======================================= ====== ===== ======= ============================================
+link_req\_\*, link_wr\_\*, link_cpl\_\* north  1,614 M5, M7  x 103.2 to 223.2, the three channels side by
+                                                             side from west to east
+mem_req\_\*, mem_wr\_\*, mem_rd\_\*     south  1,615 M5, M7  x 108.2 to 218.2, every port spread evenly
+                                                             over the whole span, so that the ports' pins
+                                                             interleave
+clk, rst_n                              south  2     M7, M5  x 2.06 and 3.04, at the southwest corner
+ring_clk, ring_rst_n, ring\_\*          west   20    M4, M6  y 89.1 to 91.1
+scan_en, scan_in, scan_out              west   65    M4, M6  y 91.2 to 97.7
+======================================= ====== ===== ======= ============================================
+
+A pin's layer alternates between the two layers of its edge.
+The memory ports were spread over the span after top-10b, whose memory ports still stood side by side, and the
+span is unchanged.
+
+Each budget is the time that the chip's side of a path may take outside the block (flow/sdc/aoe_top.sdc for func,
+flow/sdc/aoe_top_shift.sdc for shift).
+
+=============================== ======== ============ ============ ================
+Ports                           Clock    Input, func  Output, func Shift, both ways
+=============================== ======== ============ ============ ================
+link\_\*                        clk      375 ps       420 ps       4.0 ns
+mem\_\*                         clk      470 ps       470 ps       4.0 ns
+ring_in\_\*, ring_out\_\*       ring_clk 2.0 ns       2.0 ns       4.0 ns
+scan_in, scan_out               clk      377 ps       377 ps       4.0 ns
+scan_en                         clk      static                    static
+rst_n, ring_rst_n                        asynchronous              asynchronous
+=============================== ======== ============ ============ ================
+
+A budget counts from the clock edge at the block's reference register, the register whose clock arrival lies
+nearest the mean arrival of its clock at every corner (at_mean_arrival in both SDC files).
+An input must arrive at its pin no later than its budget after that edge, and an output is valid at its pin at
+least its budget before the next edge.
+The minimum delay is 0 at every port: an input must not change before the edge at the reference register, and an
+output does not change before it either.
+Inputs are timed with a BUFx4_ASAP7_75t_R as their driver and outputs with a load of 2.3 fF (10 um of wire and
+one SDFHx1 input), so a weaker driver or a heavier load on the chip's side must be timed again.
+rst_n and ring_rst_n are bound only to reach the first stage of their reset synchronizers within 941 ps, in both
+modes.
+
+Clocks
+------
+
+clk is brought to the southwest corner, where the chip's clock comes down, and a trunk along the south channel
+carries it to the spine (Floorplan chapter, Clock tree).
+The insertion limit of 595 ps and the skew limit of 100 ps count from the clk pin, over every flop and macro
+clock pin of the top and the partitions.
+ring_clk enters on the west edge beside the ring pins.
+In func the two clocks are asynchronous (1.0625 GHz and 200 MHz).
+In shift the chip drives both in phase from the 100 MHz scan clock of the tester.
+
+The chip's clock spine sees these insertions at the block's clock pins, measured on top-10b's extracted layout
+from each clock pin to the register and macro clock pins below it:
+
+======== ======= ========= ============================ ===========================================
+Clock    Corner  Sinks     Insertion, least to most     Source
+======== ======= ========= ============================ ===========================================
+clk      slow    34,283    463 to 563 ps, mean 504 ps   make check-clock-flat, with slice-5
+clk      fast    34,283    291 to 357 ps, mean 314 ps   make check-clock-flat, with slice-5
+ring_clk slow    106       112 to 149 ps, mean 116 ps   OpenSTA on the top's netlist and SPEF
+======== ======= ========= ============================ ===========================================
+
+The port budgets count from the mean, so a chip register at the other end of a channel that is clocked at
+another insertion moves the budget by the difference.
+Sign-off's clocks check passed insertion and skew through the hierarchy on top-10b.
+Its only misses were the clock slew at u_ring_reset_sync.stage1, the latest ring_clk register (96.8 ps against
+60 ps, Open items).
+
+Resets
+------
+
+rst_n resets the clk domain and ring_rst_n the ring domain.
+Both are active low and may be asserted asynchronously.
+Each is synchronized inside the block by two stages, so the clk domain is in reset from the third rising clk edge
+after rst_n falls, and the ring domain from the second rising ring_clk edge after ring_rst_n falls.
+A transfer taken at an earlier edge is discarded with the rest of the domain's state.
+
+* Each reset must be held low for at least 16 cycles of the slower clock, which is 16 ring_clk cycles (80 ns) in func.
+* Either reset may be asserted alone while the other domain runs.
+* A reset of the clk domain discards every header, data beat, pending line, completion and register request that
+  the domain holds, so the link layer must not wait for the completion of a request sent before that reset.
+* Before rst_n rises, the link layer must drop the unsent data beats of headers sent before the reset, since each
+  WRITE, WRITE_RELEASE and CAS after the reset takes the next beat of link_wr.
+* Before rst_n rises, the fabric must drop every request, write-data beat and read return from before the reset,
+  and its side of the credit channels must be reset with rst_n (Memory fabric).
+
+Note that the width is counted in clock cycles.
+The synchronizers sample the reset pins on their clock, so a reset held while its clock is stopped does not
+reach its domain.
+
+While the clk domain is in reset and until the block is ready after it, link_req_ready, link_wr_ready,
+link_cpl_valid, mem_req_valid, mem_wr_valid and mem_rd_credit are low.
+When rst_n ends, the block holds 16 mem_req and 16 mem_wr credits, and the fabric starts with 8 mem_rd credits.
+link_req_ready rises only after every slice has returned its header credits, a few cycles after the synchronized
+reset ends, and the first header accepted after that is handled like any other.
+
+While the ring domain is in reset, the ring node drives ring_out_valid low and drops every byte that arrives.
+After ring_rst_n rises, it ignores ring_in_valid until it has seen it low for one ring_clk cycle.
+A request that reaches the node while the clk domain is in reset is answered at once with status 1, and nothing is
+accessed.
+
+The Interface and Specification chapters give no figure or rule for the following:
+the number of cycles from the end of a reset to link_req_ready or link_wr_ready, so the link must wait for ready,
+an order between the two resets or between their releases, and resets in shift mode.
+flow/sdc/aoe_top_shift.sdc times both reset pins as asynchronous in shift, as in func.
+
+Scan
+----
+
+The block has 32 scan chains, scan_in[i] to scan_out[i], and every chain starts and ends on clk.
+scan_en is static in both modes: low for the whole of func and high for the whole of shift.
+Sign-off holds it at those values, so a change of scan_en is not timed, and the flow gives its buffer tree inside
+the block the whole cycle.
+In shift, clk and ring_clk come in phase from the tester's 100 MHz scan clock.
+
+Chain i runs from scan_in[i] through segment i mod 8 of partition i div 8 (u_slice0 takes chains 0 to 7), then a
+lockup latch on that partition's clock at its clk pin, then a share of the top's flops, to scan_out[i]
+(flow/scan/scan_stitch.tcl).
+Where a share holds ring_clk flops, they follow its first clk flop, with a lockup latch at each change of clock,
+and the rest of the share is on clk again.
+The lockup latches are named scan_lockup\_\* and are open while their clock is low.
+
+=========================== ===========================================
+Part of a chain             Flops
+=========================== ===========================================
+Partition segment           754 or 755 (6,038 flops in eight segments)
+Top's share                 317 or 318 (10,150 flops in 32 shares)
+Chain, latches not counted  1,071 or 1,072
+=========================== ===========================================
+
+Every scan flop is an SDFHx1, whose only output is QN, so the data inverts at each flop of a chain.
+make check-scan-shift passed on top-10b's and slice-5's final netlists: 32 of 32 chains shift after exactly their
+length with the expected inversion.
+Those chains still ran through the top's share ahead of the partition's segment, and the order above has not yet
+been checked on a routed top.
+
+The chip's encrypted test access lies outside the block and feeds all 32 chains from one TRIVIUM stream cipher.
+One such cipher can serve at most 32 scan chains ("Security Techniques for Test Infrastructures", Résumé,
+section 4, Chaînes de Scan Multiple), which is why the block has exactly 32 chains of equal length.
+
+Power
+-----
+
+Supply reaches the block at feed points that represent the chip's bumps, on the M9 straps.
+The IR limit of 3% per rail is counted from these points, so the chip's own drop up to the bumps is outside it.
+The limit is divided as 0.5% inside each partition, which is fed over its M6 pins, and 2.5% in the top.
+The top's analysis draws every partition's power at its M6 pins, as the partition's own sign-off run measures it.
+
+================= ================ ==================================== ====== ==================================
+Level             Power, workload  Macros                               IR     Drop at sign-off
+================= ================ ==================================== ====== ==================================
+aoe_slice, each   61.6 mW          8 fakeregfile_32x46 at 1.2 mW        0.5%   passed (flow's estimate VDD 0.41%,
+                                                                               VSS 0.42%), slice-5
+aoe_top, in all   361.4 mW         11 fakeregfile_128x64 at 3.0 mW,     2.5%   VDD 2.44% (17.1 mV, at u_slice2),
+                                   besides the partitions' 32                  VSS 1.85%, top-10b
+================= ================ ==================================== ====== ==================================
+
+The workload is the bench's test=workload.
+Of the top's 361.4 mW, the four partitions draw 246.5 mW and the top's own cells and macros 114.9 mW.
+The macro powers are fixed figures in the sign-off limits, not measured ones.
+
+The top's analysis assumed 18 VDD and 18 VSS bumps, each a 16 um pad on six points of its rail's M9 straps, so
+108 feed points a rail (power.sources in signoff/aoe_top.toml).
+Each rail's bumps stand 48 um apart in x and 50 um in y, and the Floorplan chapter (Feed points) gives their centres.
+Bumps placed elsewhere by the chip require the top's drop to be analysed again.
+
+Basis of the figures
+--------------------
+
+* The fakeregfile macros have a single typical timing view, which every corner uses with a 10% derate, so every
+  figure through a macro is an estimate, such as the setup of the merge read data into the partitions.
+* The top's figures rest on slice-5's views of the partition, written one corner a session from its final
+  database.
+* LVS is traced to the cells' pins, because ASAP7 has no LVS deck, and drc ran on 36 of 88 windows of the
+  partition and 119 of 594 of the top.
+* Power and drop rest on the bench's workload and on the fixed macro powers, not on a chip workload.
+
+Open items
+----------
+
+The partition is signed off.
+The top is not: its first whole sign-off run on top-10b ended in SIGNOFF FAIL with 21 checks passed and 8 failed.
+signoff/pending holds each item with its figure.
+
+============= ==================================================================================================
+Item          State on top-10b
+============= ==================================================================================================
+routing       302 router violations, the detailed route capped at four passes; 104 of them in the south edge's
+              band at x 180 to 220 um, where the memory pins and their hold cells stand
+drc, lvs      21 markers in M4 and V4 and 18 shorts, at the router's leftover violations
+slack         setup -48.8 ps on macro read data into the partitions' hdr_cmp_data (106 endpoints); hold
+              -50.9 ps on ring_rst_n in shift and -11.7 ps on two top scan inputs in func; no ECO made
+electrical    slew over 0.32 ns on 209 pins at the slow corner (worst 0.43 ns) and on 72 at the typical corner,
+              repaired on estimated wires only
+clocks        clock slew of 96.8 ps at u_ring_reset_sync.stage1 (limit 60 ps)
+equiv, rtl    the 32 partition scan_in pins, rewired by the scan stitch, compared as macro inputs, and 4 of
+              10,268 registers undecided
+flat timing   setup -121.7 ps inside u_slice2 behind its inputs from the top, hold -47 ps in shift and -19 ps in
+              func (make check-flat-timing)
+size          43,290 cells of the top's own against the planned 17,000, within the size check (51,000)
+============= ==================================================================================================
+
+Since top-10b the top's flow keeps 30% of slew and 20% of load in hand in its repair, takes the wire capacitance
+1.2 times the platform's in its estimates, spreads the memory ports, stitches each chain from the partition's
+segment first, times the reset pins as asynchronous in shift, and places each synchronizer's first stage at its
+second.
+Only the margins have been run, to global route (top-12), so none of these changes has a routed or signed-off run.
+
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed databases of the top and of the partition.
+``make handoff`` writes the views that the chip integrates into build/handoff/aoe_top and build/handoff/aoe_slice.
+They come from the final databases in each level's build folder (6_final.odb, 6_final.gds, 6_final.v and
+6_final.spef), and the flow is not run again.
+These files are copied first, and every derived view is made from the copies, never from a build folder that a
+run may be rewriting.
+HANDOFF_TOP_DIR and HANDOFF_SLICE_DIR name other build folders, HANDOFF_TOP_RUN and HANDOFF_SLICE_RUN name their
+runs for the manifest, and HANDOFF_OUT names another output folder.
+At most two OpenROAD or OpenSTA sessions run at a time (HANDOFF_SESSIONS).
 
-======== ================================================================= ==================
-View     Content                                                           Level
-======== ================================================================= ==================
-GDS      Layout, with the partitions, cells and macros merged in           aoe_top
-LEF      Abstract with the outline, pins, and routing and power blockages  aoe_top
-Liberty  Timing model of the ports                                         aoe_top
-Netlist  Verilog gate-level netlist                                        aoe_top, aoe_slice
-SPEF     Extracted parasitics                                              aoe_top, aoe_slice
-SDC      Constraints by mode, func and shift                               aoe_top, aoe_slice
-======== ================================================================= ==================
+============= ================= ======================================================================
+View          File              Made from
+============= ================= ======================================================================
+Database      LEVEL.odb         Copy of 6_final.odb
+GDS           LEVEL.gds         Copy of 6_final.gds
+Netlist       LEVEL.v           Copy of 6_final.v
+Abstract      LEVEL.lef         write_abstract_lef -bloat_occupied_layers on LEVEL.odb
+Timing model  LEVEL_CORNER.lib  write_timing_model on LEVEL.odb and its SPEF, one session a corner
+Parasitics    LEVEL_CORNER.spef Copy of 6_final.spef
+Constraints   LEVEL_MODE.sdc    write_sdc after flow/sdc/LEVEL.sdc (func) or flow/sdc/LEVEL_shift.sdc
+                                (shift) is read on LEVEL.odb
+Manifest      MANIFEST.txt      scripts/handoff_views.py
+============= ================= ======================================================================
+
+CORNER is slow, typical or fast, and MODE is func or shift.
+The GDS of the top has the partitions and the cells merged in.
+Both levels' GDS hold the fakeregfile macros as empty cells, since the macro set has no layout.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's model is written in a session of its own with that corner's cell libraries and the macros' Liberty.
+The func SDC is read with SDC_FOR_VIEWS set, so no driving cell is counted into the arcs (Port drivers and loads,
+in the Constraints chapter).
+
+The partition's models and abstract are those of the flow's views step (``make aoe_slice-views``).
+They are copied when they come from the same database: clock_insertion.txt, which the same step writes, names
+6_final.odb as its source, and every view is newer than 6_final.odb and 6_final.spef.
+Otherwise they are written again in the same way, and the manifest says why.
+
+The top's models are written on the partition's hand-off models, with SIGNOFF_MODE set, as sign-off reads the func
+SDC.
+In the flow's reading the top's SI pins have no setup check, which would leave scan_in without a setup arc.
+In sign-off's reading scan_en is held at 0 and gets no arc, so the chip must hold scan_en static, as it does in both
+modes.
+The constant outputs listed under Sign-off configurations in the Constraints chapter have no arc either.
+Nothing checks that HANDOFF_SLICE_DIR holds the partition that the top's run was built on, beyond its pins, and the
+manifest names both sources.
+
+The models are estimates in three ways:
+
+* write_timing_model sets the SDC's derates aside while it measures, so a model holds no on-chip variation.
+  At the top, the derate reaches a path up to a partition pin but not the part inside the partition.
+  On slice-5 the partition's own derates take up to 27.8 ps of setup slack and 20.6 ps of hold slack at its inputs
+  at the slow corner (22.1 and 14.7 ps at typical, 19.0 and 11.5 ps at fast), which its models do not show.
+  A figure through a model is that much optimistic, and the chip's sign-off must keep that margin.
+* The fakeregfile macros have a single typical view, which every corner uses, so slow and fast figures through a
+  macro are estimates. Their 10% derate in the SDC is set aside with the others.
+* A Liberty model holds no timing exception, so the set_max_delay bounds of the func SDC reach the chip only
+  through the top's SDC.
+
+write_timing_model also lists VDD and VSS as input pins without arcs.
+
+Parasitics
+~~~~~~~~~~
+
+ASAP7 has one rules file with one model, so the flow extracts each level once (OpenRCX with rcx_patterns.rules,
+model 0).
+The three corner files of a level are copies of that one extraction and have the same sha256, and the slow and
+fast timing models rest on the same RC.
+A SPEF is copied only when the level's logs/6_report.log shows the extraction with these rules.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC is read as sign-off reads it: on LEVEL.odb with the clocks propagated and SIGNOFF_MODE set, which
+holds scan_en at 0 in func.
+The SPEF is read first, because at_mean_arrival picks its reference pin from the clock arrivals.
+write_sdc then writes every port delay with its clock and reference pin, and the file reads without /opt/signoff.
+The slow and fast corners are loaded together, so the reference pin is the register nearest the mean arrival at
+both.
+Sign-off reads each corner in a session of its own and can pick another register.
+The manifest gives the chosen pin's distance from each corner's mean, at most 1.6 ps on top-10b and 0.2 ps on
+slice-5.
+write_sdc keeps four decimals, so 941 ps reads as 940.9999.
+
+The SDC follows flow/sdc in the checkout.
+Where the run started from another SDC (its 1_2_yosys.sdc differs), the manifest notes it.
+
+Manifest
+~~~~~~~~
+
+MANIFEST.txt lists every file of its level with its size, sha256 and origin (run, stage and method), the commit of
+the checkout with a mark for uncommitted changes, the files that the derived views rest on with their sha256,
+the reference pins and any note.
+A view that could not be made is listed as FAILED with the reason, and ``make handoff`` then fails.
+``make handoff`` prints both manifests and the checks' summary, build/handoff/CHECKS.txt.
+Nothing under build/handoff is committed.
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+``make handoff`` ends with the read-back checks of scripts/handoff_check.py, which ``make handoff-check`` runs
+alone.
+Each check prints one PASS or FAIL line, and a check that can't run (a missing file or tool, a crash or a time-out)
+fails.
+
+=============== ============================================================ ====================================
+Check           Session                                                      Fails on
+=============== ============================================================ ====================================
+handoff-link    The top's netlist linked in OpenSTA and in OpenROAD on the   A link warning, an instance without
+                slow cell libraries, the partition's slow model and          a Liberty cell, other than four
+                abstract, and the macro set; each level's abstract read      copies of aoe_slice, or a signal pin
+                with its three models                                        in only one of an abstract and a
+                                                                             model
+handoff-sdc     Each hand-off SDC read in OpenSTA on its level's netlist     A warning or error while reading, a
+                                                                             port delay without -reference_pin,
+                                                                             or a mention of at_mean_arrival or
+                                                                             /opt/signoff
+handoff-liberty At each corner, the slack at every input of the partition    A difference over 1 ps in setup or
+                from its netlist and SPEF, and from its model in a wrapper   hold slack, or an arc on one side
+                                                                             only
+=============== ============================================================ ====================================
+
+Both sides of handoff-liberty read flow/sdc/aoe_slice.sdc as the views step does, without a driving cell and
+without ::clock_tree_built, so a port's budget counts from the clock edge rather than from a reference pin.
+Both then set the derates aside, as write_timing_model does.
+The model's setup and hold values are the same delay calculation on the same netlist and SPEF, and on slice-5 the
+two agree within 0.001 ps at every corner on all 363 inputs.
+The bound of 1 ps leaves room for the Liberty's rounding and lies far below what a stale view shows: on the toy
+design a fast model in place of the slow one is 24.8 ps off, and one buffer added ahead of a register after the
+model was written moves a slack by 11.8 to 27.1 ps.
+The check also prints the comparison with the partition's derates, which gives the figures of the first estimate
+above.
+
+``make test-handoff`` runs tests/cases/handoff_bad/run.sh.
+It builds a hand-off of the toy design of the scan check with the scripts above and feeds the checks one changed
+view at a time: the partition's abstract missing or from another design, the partition's model under another cell
+name, the top's abstract from another design, an SDC that names a missing port, one that still calls
+at_mean_arrival, one written before the tree, a fast model in place of the slow one, and a netlist changed after
+its model.
+A last case gives scripts/handoff_views.py a database that is not one, and every view made from it must be listed
+as FAILED.
+The set passes only if the toy hand-off passes and every other case fails as listed.

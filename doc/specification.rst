@@ -16,14 +16,16 @@ Levels and units
 
 One hardened partition, aoe_slice, is placed four times inside the top, aoe_top, which holds all the remaining logic.
 
-========= ========= ====================== ================= ================================
-Module    Level     Placed as              Cells in the plan Macros
-========= ========= ====================== ================= ================================
-aoe_slice partition u_slice0 to u_slice3   21,000 each       8 fakeregfile_32x46 each
-aoe_top   top       one                    17,000 of its own 11 fakeregfile_128x64
-========= ========= ====================== ================= ================================
+========= ========= ==================== ================= ================= ==========================
+Module    Level     Placed as            Cells, plan       Cells, synthesis  Macros
+========= ========= ==================== ================= ================= ==========================
+aoe_slice partition u_slice0 to u_slice3 21,000 each       20,980 each       8 fakeregfile_32x46 each
+aoe_top   top       one                  17,000 of its own 43,290 of its own 11 fakeregfile_128x64
+========= ========= ==================== ================= ================= ==========================
 
-Over the whole block the plan comes to 101,000 cells and 43 macros.
+The plan came to 101,000 cells and 43 macros over the whole block, and synthesis of the frozen RTL gives 127,210
+standard cells (slice-5 and top-10b).
+The top's own logic is two and a half times its planned size (Size of the top, in the Floorplan section).
 Every macro is instantiated through a wrapper, aoe_rf_32x46 or aoe_rf_128x64.
 The pending-address table was first drawn for fakeregfile_64x64, which the current SRAM release no longer offers.
 A script builds the project's macro set from the installed platform without that macro, so a netlist that still uses it fails to link.
@@ -299,10 +301,80 @@ RQ_DEPTH Cells         Flops
 ======== ============= ======
 
 RQ_DEPTH is therefore 24.
-The top's own logic came out at 42,155 cells at its first synthesis, 10,042 of them flops,
-against the planned 17,000; most of the difference is the registers of the 512-bit port channels,
-the eight four-entry command and record queues of the issue unit, and the 64 epoch counters.
 A full queue stalls its slice's lookup without losing anything, so the depth affects throughput under heavy release traffic and never the result.
+
+Size of the top
+~~~~~~~~~~~~~~~
+
+The top was planned at 17,000 cells of its own.
+The flow synthesizes it flat, and on the frozen RTL (top-10b) it has 43,290 standard cells, 10,150 of them flops,
+with 6,304 um² of cell area.
+The flow's statistics give 43,305 cells, because they also count the four partitions and the eleven macros.
+
+The split by unit below comes from a second synthesis that keeps each unit of aoe_top as a module,
+with aoe_slice as a black box and the flow's libraries, mapping steps and ABC script.
+It was made by scripts/unit_cells.py, which also prints the largest registers of each unit by name.
+
+================================= ======= ====== ========= ===========================================================
+Unit                              Cells   Flops  Area, um² Largest registers (flops)
+================================= ======= ====== ========= ===========================================================
+u_ingress                         21,495  3,890  2,970     link_req port register, two beats of four lanes with their
+                                                           steering fields (1,144); slots of the beats not yet taken,
+                                                           128 x 7 bits (896); link_wr port register (576); epoch
+                                                           counters, 16 streams x 4 epochs x 8 bits (512)
+u_issue                           15,023  5,440  2,540     command queues, 4 slices x 4 entries (2,336); record queues
+                                                           (1,376); mem_wr port register (576); mem_rd port register
+                                                           (512)
+u_merge                           2,838   162    299       free map of the 128 merge slots (128)
+u_completion                      1,942   241    220       done flags of the 128 records (128), record on link_cpl (80)
+u_regs                            1,810   226    220       six 32-bit registers and counters, and the read data (224)
+u_ring                            832     187    113       request and reply words on both clocks (128)
+u_reset_sync, u_ring_reset_sync   8       4      1
+aoe_top, slice reset stages       5       2      1
+Sum, units kept                   43,953  10,152 6,365
+Flow, flat                        43,290  10,150 6,304
+================================= ======= ====== ========= ===========================================================
+
+Most of the top is the two units that face the 512-bit channels.
+The port registers of link_req, link_wr, mem_wr and mem_rd, the slots of the beats that wait for their headers,
+the eight command and record queues of the issue unit and the 64 epoch counters hold 7,928 of the 10,150 flops.
+Around them, u_ingress steers four lanes from two beats to four slices, reads the slot banks and selects the
+compare words, and u_issue arbitrates, routes the read returns and merges write-back words into a 512-bit line.
+
+The sum is 663 cells (1.5%) above the flow's figure, and the split is therefore an approximation of the flat netlist.
+Kept apart, each unit is mapped and buffered on its own, with ABC's port driver and load at every unit boundary,
+so the sum holds 378 more buffers (4,502 against 4,124), and no logic is shared or simplified across a boundary.
+Flat synthesis also merges two registers with identical ones in another unit (slice_reset_stage with
+u_ring.settle[0], and u_ingress.beat_push with u_merge.taken_valid), so it has two flops fewer.
+Apart from these two, the flops of every unit match the flow's netlist.
+
+Size of the block
+~~~~~~~~~~~~~~~~~
+
+The block's standard cells are the partition four times and the top's own.
+They include flops, latches, clock gates, tie cells, and the buffers and inverters of the clock trees and of the
+timing repair, and they leave out fill and tap cells, the 43 macros and the partition instances.
+The figures come from slice-5 and top-10b: the flow's statistics at synthesis, the 3_place databases,
+and the final reports (6_report).
+
+=================== =============== ============= =========
+Stage               aoe_slice, each aoe_top, own  Block
+=================== =============== ============= =========
+Plan                21,000          17,000        101,000
+Synthesis           20,980          43,290        127,210
+Placement           21,445          47,383        133,163
+Final layout        28,702          58,609        173,417
+=================== =============== ============= =========
+
+The final report of slice-5 lists 57,224 instances: 28,702 standard cells, 26,701 fill cells, 1,813 tap cells
+and 8 macros.
+That of top-10b lists 140,740: 58,609 standard cells, 78,021 fill cells, 4,095 tap cells and 15 macros
+(the partitions and the fakeregfile_128x64).
+The final sum is the 173,417 cells that make check-slvt counts flat.
+Placement adds the tie cells, one a load (2 become 1,074 in the top and 368 in a partition), the top's 34 lockup
+latches and the placement repair.
+The clock trees and the hold repair account for most of the rest: top-10b holds 1,557 clock buffers, 874 clock
+inverters and 15,843 repair buffers (8,099 of them HB4xp67), and slice-5 holds 811, 503 and 7,547.
 
 Die outline
 ~~~~~~~~~~~
@@ -323,9 +395,13 @@ Height, 10 + 72 + 10 + 72              164, taken as 165
 ====================================== ===============================
 
 The height counts the south channel, a partition, the channel between the two partitions of a side, and the second partition.
-If every top cell were a scan flop, the top's 17,000 cells would need 17,000 x 0.3645 / 0.54 = 11,475 um²,
-and with 3,090 um² of macros the total is 14,565 um², under the spine's 16,500 um².
-The width of the spine, not its area, is the binding size, and the spare area holds the repeaters of the buses.
+The synthesized top has 6,304 um² of cells, and 7,044 um² once its 10,150 flops are scan flops (0.3645 um² for
+0.2916 um²).
+At 54% that needs 13,045 um², and with 3,090 um² of macros 16,135 um², 92% of the spine's 100.04 x 175.77 um
+(17,584 um²) at the RTL-freeze outline.
+The plan's 17,000 cells left the width of the spine as its binding size, and the synthesized top makes its area
+nearly binding too.
+In the final layout of top-10b the top's standard cells take 8,749 um², which with the macros is 67% of the spine.
 
 Pins
 ~~~~
