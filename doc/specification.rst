@@ -343,7 +343,7 @@ compare words, and u_issue arbitrates, routes the read returns and merges write-
 
 The sum is 663 cells (1.5%) above the flow's figure, and the split is therefore an approximation of the flat netlist.
 Kept apart, each unit is mapped and buffered on its own, with ABC's port driver and load at every unit boundary,
-so the sum holds 378 more buffers (4,502 against 4,124), and no logic is shared or simplified across a boundary.
+so the sum holds 378 more buffers (4,502 against 4,124), and no logic is merged or simplified across a boundary.
 Flat synthesis also merges two registers with identical ones in another unit (slice_reset_stage with
 u_ring.settle[0], and u_ingress.beat_push with u_merge.taken_valid), so it has two flops fewer.
 Apart from these two, the flops of every unit match the flow's netlist.
