@@ -28,7 +28,7 @@ Run                       What it covers
 +test=conflicts           Back-to-back headers to one set in both banks, a write behind an atomic, merges under back-pressure, a data beat taken as merge copies start
 +test=atomics             Every atomic at its value limits, CAS equal and unequal, acquire
 +test=ordering            Releases and fences under random memory latency, a data beat ahead of a fence
-+test=backpressure        Every channel and every full structure
++test=backpressure        Every channel and every full structure, the release queue of each slice full with and without a release waiting behind it
 +test=reset               rst_n alone in mid-traffic at several widths and ring_clk phases, access in the first ready cycle
 +test=ring_reset          ring_rst_n alone in mid-frame while clk traffic goes on
 +test=ring                Every register, forwarding, reply frames, status 1 and 2
@@ -53,12 +53,34 @@ keeps all eight atomic entries busy, walks the signed and unsigned limits bit by
 The conflicts run also merges in two slices at once, which exposed a defect: a MERGE could read a slot whose data
 beat still waited in the link_wr port register; merges now never run back to back.
 
-The survivors left at aoe_slice fall into four groups:
-the turn among atomic entries and the header's priority over background commands change only the order of
-write-backs to different lines or the latency under load, which the Interface chapter leaves free;
-the fourth entry of the open-line list cannot be reached, since every held line keeps a command credit for its close;
-the issue index drives cmd_atag of WB and DONE commands, which the top does not read;
-and a release-queue clock gate and the parity flag's reset change nothing that a run can reach.
+The survivors left at aoe_slice change nothing that the Interface chapter defines.
+Each was planted by hand in a copy of the RTL, and the twelve runs were compared cycle by cycle with those of the
+design on mem_req, mem_wr, link_cpl, the ready outputs and the ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor at aoe_slice
+     - Why no run fails
+   * - Close select and merge count of the fourth open line
+     - The fourth line is never held open.
+       A held line keeps a command credit for its close, so a fourth hold needs all four credits free, and with all
+       four free every held line asks to close and wins the slot.
+       The header takes the slot from a waiting close only in the cycle after losing it to a background command,
+       and by then either a held line has closed or a credit is out.
+       In a copy of the RTL that reports the fourth entry valid, no run set it.
+   * - Issue index of the atomic unit held
+     - It gives cmd_atag of WB and DONE commands.
+       The top copies cmd_atag only into the read tag of mem_req_hdr, which a write request clears,
+       so the change shows only while mem_req_valid is low, where the interface defines no payload.
+   * - Clock of release queue entry 10 taken from its gate's latch alone
+     - The entry loads at the falling edge of the cycle in which it is pushed, with the same data, and no command
+       reads an entry in that cycle. The outputs are those of the design in every run.
+   * - Turn among the atomic entries, and the header's priority held at zero
+     - The order of write-backs to different lines and the latency of a header under load change.
+       The Interface chapter leaves both free and the lookup model treats the choice as free, so no check is written
+       against them.
 
 At aoe_top the mutant that lets the merge copies of one slice run back to back survived these runs.
 With one slice unguarded, copies can fill at most four cycles in a row (a copy of another slice, then three of that
@@ -67,6 +89,35 @@ starts and a write that reads its slot as early as the pipeline allows.
 The conflicts run now builds this case with each slice in turn taking the three copies and the beat at five offsets
 around the first copy, and compares the lines written; it catches the mutant, and aoe_top then catches 30 of 30 and
 18 of 20.
+
+Two mutants of the header's priority over background commands then survived at aoe_top.
+In the first, in u_slice1, a WRITE_RELEASE that waits for room in a full release queue takes the command slot in the
+cycle after a background command, although it cannot use the slot, so the next write-back, close or release of the
+slice waits a cycle.
+No run had filled a release queue.
+The backpressure run now fills the queue of each slice in turn.
+Atomics of streams 0 to 7 in the other slices have reads that take 400 cycles, three releases of each of these
+streams wait behind them in the slice, 24 in all, and seven FADDs in the slice have their reads returned one a cycle
+meanwhile.
+The case runs once with nothing behind the releases and once with a release of stream 8 and a write behind it,
+which wait at the lookup for room in the queue.
+A header that waits there makes no decision and leaves the slot to the others (Specification chapter, Pending-address
+table, and Models chapter, Lookup model), so the seven write-backs must reach mem_req at the same cycles, counted from
+the first read, in both.
+The write behind the waiting release must reach mem_req after the queue's first release, which shows that the queue
+was full.
+tests/cases/release_stall_bad/run.sh builds the bench on copies of the RTL with this mutant planted and with a
+release queue that never reports itself full; each fails the matching check, and the design as it stands passes.
+aoe_top then catches 30 of 30 and 19 of 20, and aoe_slice, whose draw holds neither mutant, 27 of 30 and 15 of 20.
+
+The second mutant, in u_slice0, sets the priority flag also in a cycle with no background grant.
+A header that is ready and does not advance has lost the slot to a background command, unless it is a release that
+waits for room in the queue.
+A release ignores the flag, and since it has not advanced it is still the header present in the next cycle, when
+the flag is read, so the mutant is equivalent.
+A SAT check of the lookup with every register free confirms the first step.
+With the full release queues the flag is set this way some 360 times in each slice of the backpressure run, and
+mem_req, mem_wr, link_cpl and the ready outputs stay the same cycle by cycle.
 
 Second review
 -------------

@@ -109,6 +109,6 @@ checks:
 
 # each check fed a bad input
 test-checks:
-	@status=0; for name in scan_shift x_reset flat_timing slvt utilization clock_flat; do \
+	@status=0; for name in scan_shift x_reset flat_timing slvt utilization clock_flat release_stall; do \
 		echo "== $${name}_bad"; bash $(AOE_ROOT)/tests/cases/$${name}_bad/run.sh || status=1; \
 	done; [ $$status -eq 0 ]

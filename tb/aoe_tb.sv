@@ -1823,6 +1823,103 @@ module aoe_tb;
     u_fabric.configure(2, 10, 1, 3);
   endtask
 
+  // Slice s holds seven FADDs whose reads return one a cycle, while 24 releases of streams 0 to 7
+  // fill its release queue behind atomics of those streams in the other slices, whose reads take
+  // 400 cycles. With stalled set, a release of stream 8 and a write behind it then wait at the
+  // lookup for room in the queue. Operations are numbered from first in the order sent.
+  task automatic full_release_queue(input int s, input bit stalled, output longint offsets[7]);
+    int first;
+    int fadd;
+    int late_write;
+    longint first_release;
+    longint first_read;
+    int waited;
+    bit done;
+    u_sink.configure(READY_ALWAYS, 0, 0, 0, seed);
+    drain(4000, "traffic before a full release queue");
+    wait_cycles(20);
+    first = u_score.op_count();
+    fadd = first + 8;
+    late_write = first + 40;
+
+    // atomics of streams 0 to 7 in the other slices, with slow reads
+    u_fabric.configure(400, 400, 1, 3);
+    for (int j = 0; j < 8; j++) begin
+      /* verilator unroll_disable */
+      add(atomic_op(FADD, j, word_of(line_in((s + 1 + j % 3) % 4), pick(0, 7)), random64(), 64'd0, 0));
+      if (staged == 4) send(0);
+    end
+    wait_requests(8, 200);
+
+    // seven FADDs in slice s, one set each
+    u_fabric.configure(150, 150, 1, 3);
+    for (int k = 0; k < 7; k++) begin
+      /* verilator unroll_disable */
+      add(atomic_op(FADD, 9 + k, word_of(line_at(s, k, random_tag()), pick(0, 7)), random64(), 64'd0, 0));
+      if (staged == 4 || k == 6) send(0);
+    end
+
+    // three releases of each of streams 0 to 7, one set each
+    for (int k = 0; k < 24; k++) begin
+      /* verilator unroll_disable */
+      add(make_op(WRITE_RELEASE, k % 8, word_of(line_at(s, 7 + k, random_tag()), pick(0, 7))));
+      if (staged == 4) send(0);
+    end
+    if (stalled) begin
+      add(make_op(WRITE_RELEASE, 8, word_of(line_at(s, 31, random_tag()), pick(0, 7))));
+      add(write_op(8, word_of(line_at(s, 32, random_tag()), pick(0, 7)), random_mask()));
+      send(0);
+    end
+
+    waited = 0;
+    done = 0;
+    while (!done && waited < 600) begin
+      @(posedge clk);
+      waited++;
+      done = 1;
+      for (int k = 0; k < 7; k++) done = done && u_score.performed(fadd + k);
+    end
+    check(done, $sformatf("slice %0d: FADDs not written back 600 cycles after their reads were sent", s));
+    first_read = u_score.request_at(fadd);
+    for (int k = 0; k < 7; k++) offsets[k] = u_score.write_request_at(fadd + k) - first_read;
+    drain(4000, "a full release queue");
+
+    // the write behind the stalled release is looked up only once the queue has sent a release
+    if (stalled) begin
+      first_release = -1;
+      for (int k = 0; k < 24; k++) begin
+        longint sent;
+        /* verilator unroll_disable */
+        sent = u_score.write_request_at(fadd + 7 + k);
+        if (sent >= 0 && (first_release < 0 || sent < first_release)) first_release = sent;
+      end
+      check(first_release >= 0 && u_score.write_request_at(late_write) > first_release,
+            $sformatf("slice %0d: write behind a full release queue sent in cycle %0d, the queue's first release in cycle %0d",
+                      s, u_score.write_request_at(late_write), first_release));
+    end
+    u_fabric.configure(2, 10, 1, 3);
+  endtask
+
+  // A header stalled on a full release queue makes no decision, so it must leave the write-backs of
+  // its slice as they would be without it.
+  task automatic full_release_queues();
+    longint alone[7];
+    longint behind[7];
+    for (int s = 0; s < 4; s++) begin
+      string text;
+      /* verilator unroll_disable */
+      full_release_queue(s, 0, alone);
+      full_release_queue(s, 1, behind);
+      text = "";
+      for (int k = 0; k < 7; k++) text = {text, $sformatf(" %0d/%0d", alone[k], behind[k])};
+      $display("slice %0d, write-backs after the first read, alone/behind a stalled release:%s", s, text);
+      for (int k = 0; k < 7; k++)
+        check(behind[k] == alone[k],
+              $sformatf("slice %0d: write-back %0d left %0d cycles after the first read with a release stalled on the full queue, %0d without",
+                        s, k, behind[k], alone[k]));
+    end
+  endtask
+
   // run 7: back-pressure on every channel
   task automatic test_backpressure();
     op_t ops[140];
@@ -1866,6 +1963,7 @@ module aoe_tb;
     drain(12000, "completions held back");
 
     write_back_before_record();
+    full_release_queues();
 
     // memory credits withheld, then returned late, with every channel stalling
     u_sink.configure(READY_RANDOM, 40, 0, 0, seed);

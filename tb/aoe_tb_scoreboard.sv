@@ -231,6 +231,11 @@ module aoe_tb_scoreboard (
     return seq < ops.size() && ops[seq].read_back;
   endfunction
 
+  // cycle of the operation's first request (an atomic's read), -1 before it
+  function automatic longint request_at(int seq);
+    return seq < ops.size() && ops[seq].requested ? ops[seq].first_request : -1;
+  endfunction
+
   // cycle of the write request that carried the operation, -1 before it
   function automatic longint write_request_at(int seq);
     return seq < ops.size() ? ops[seq].write_request : -1;
