@@ -279,3 +279,43 @@ of work: its repair at global route found 158 slew violations (top-10b: 28), res
 on 73 nets; the route has no overflow after 5 extra passes (37.0% of the tracks), setup misses only at the
 flow-only scan_en path (-5.9 ps at u_slice1/scan_en) and hold is met with the 10 ps margin after 391 more buffers.
 Whether the margin clears the extracted slews is for the routed run to show.
+
+aoe_top routed clean (top-13)
+-----------------------------
+
+top-13 is the top rebuilt from synthesis on slice-5's views with the changes of runs/closure.rst (flow of commit
+6eae637): the chains stitched partition first, signal wire capacitance times 1.2 in the estimates, the memory
+buses spread along the south edge, each synchronizer's first stage at its second, and a last repair_design at
+the end of global route.
+Placement to global route took 40 minutes at ten threads.
+Hold repair after the tree ended at +8.4 ps (area +1.9%), and global route had no overflow after 9 extra passes
+(37.7% of the tracks), with 624 hold buffers at global route.
+With the pessimistic estimate and scan_en held at 0, the global route read setup -11.7 ps (u_issue.request_line,
+14 endpoints under -7 ps) and hold +5.9 ps; the flow-only scan_en path stood at -51.6 ps.
+
+The detailed route ran uncapped at ten threads, ``make aoe_top-do-route AOE_THREADS=10``:
+
+========= =========== ===============
+Pass      Violations  Elapsed
+========= =========== ===============
+0         35,140      26 min 57 s
+1         8,734       45 min 43 s
+2         6,926       41 min 00 s
+3         581         29 min 01 s
+4         137         5 min 29 s
+5 to 9    90, 23, 14, 14, 0   17 min
+========= =========== ===============
+
+The route ended with no violation after 2 h 45 min (peak 28.1 GB).
+Its first passes left more violations than top-10b's (35,140 and 8,734 against 31,813 and 6,562), so spreading
+the south band did not shorten the route; the count fell below top-10b's only from the fourth pass on.
+
+aoe_slice with the flat budgets (slice-6)
+-----------------------------------------
+
+slice-6 is the partition rebuilt from synthesis with the port budgets of doc/constraints.rst (commit e8fbec2, with
+hdr_valid at 680 ps), four threads beside top-13, in a build folder of its own.
+After the tree, hold repair inserted 5,326 buffers (+7.9%; slice-5: 5,720), and global route had no overflow,
+setup +0.04 ps and hold met with the 10 ps margin (296 more buffers).
+The detailed route ended with no violation in 2 h 23 min at four threads (12,848, 2,604, 2,092, 110, 9, 0).
+Its clock insertion is 267.1 ps at the slow corner (slice-5: 262.3 ps) and 154.3 ps at the fast corner.

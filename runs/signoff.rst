@@ -159,3 +159,24 @@ of wire behind a BUFx5 that drives 50.6 fF at 128 ps of slew into u_slice2's pin
 partition on that input (about 145 ps).
 Clock balance between the top's late flops and the partition's early ones and the long net are physical causes;
 no RTL change follows from it.
+
+aoe_slice with the flat budgets (slice-6)
+-----------------------------------------
+
+slice-6 (layout of e8fbec2) was signed off from a separate work tree of commit 4127b1a whose build folder held
+its databases, four threads, 22 minutes, beside top-13's route:
+
+::
+
+  SIGNOFF PASS aoe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  figures: ... cell_area_um2=4469.6 wire_length_um=1.6886e+05 power_mw=61.735 period_ns=0.941
+  setup_slack_ns=0.006318 hold_slack_ns=0.005115 timed_endpoints=25740
+
+The mutants check caught 26 of 30 of the whole draw (3 more proved equivalent) and 15 of 20 control mutants.
+The record check compared its figures with slice-5's row in runs/signoff.csv and passed; that row stays slice-5's,
+since the top still uses slice-5.
+
+aoe_top, top-13
+---------------
+
+The run on top-13 is in runs/closure.rst (Sign-off of top-13); its figures are top-13's row in runs/signoff.csv.

@@ -1,0 +1,221 @@
+Closure after the first full pass
+=================================
+
+The first whole sign-off runs (slice-5 and top-10b, runs/signoff.rst) left the top with misses in nine checks.
+This record takes them by class, in the order in which they block each other.
+Each entry gives what was read, the cause, the fix and the figures before and after.
+
+Wire estimates against extraction
+---------------------------------
+
+The top's global-route estimate had met the 106 endpoints that sign-off missed by up to 48.8 ps on the merge
+macros' read data into the partitions.
+On top-10b's global-route database, the flow's estimate was compared with sign-off's extracted slack on 40 of
+sign-off's 200 worst setup endpoints (every fifth), with the platform's layer figures scaled:
+
+=================================== ============ ============ ============
+Scale (resistance, capacitance)     Best          Median       Worst
+=================================== ============ ============ ============
+1.0, 1.0 (the platform's)           +0.8 ps      +35.7 ps     +65.7 ps
+1.0, 1.2                            -50.8 ps     -17.4 ps     +3.1 ps
+1.3, 1.2                            -82.9 ps     -38.1 ps     -14.7 ps
+=================================== ============ ============ ============
+
+A positive figure is an optimistic estimate (flow slack minus sign-off slack).
+On the worst path every net carried 11 to 21% more load extracted than estimated (the last, a BUFx2 into
+u_slice3/hdr_cmp_data[60], 38.0 fF against 31.3 fF), and the flow had left an INVx1 driving 13.9 fF at 213 ps of
+slew behind the macro's rdata_out.
+The top now scales the capacitance of signal wires by 1.2 in its estimates (flow/aoe_top/set_rc.tcl, read
+through LAYER_PARASITICS_FILE), and keeps the platform's resistance.
+The estimate is then at most 3.1 ps optimistic on those endpoints.
+
+The south edge band
+-------------------
+
+Of the 302 violations that top-10b's capped route left, 118 stood at x 170 to 225 um, y 0 to 25 um.
+Cell area per 20 x 12 um box along the south edge on the global-route databases:
+
+============== ========== ========== ========== ========== ========== ==========
+x (um)         105-125    125-145    145-165    165-185    185-205    205-225
+============== ========== ========== ========== ========== ========== ==========
+top-10b        4%         19%        42%        51%        86%        69%
+top-13         38%        61%        50%        39%        41%        19%
+============== ========== ========== ========== ========== ========== ==========
+
+The memory pins stood bus by bus, so mem_rd_data's 512 inputs filled the east third of the span, and behind
+them the return-data registers with 506 hold cells in the one box (496 of them on u_issue.return_data D pins).
+The minimum input delay of the memory inputs is the specification's (0 ps), so the hold cells stay.
+Each memory bus is now spread over the whole span (aoe_spread_buses in flow/hooks/pins.tcl), which brought the
+densest box from 86% to 61%.
+
+Partition port budgets
+----------------------
+
+scripts/port_budgets.py reads the top's share of every path into and out of each partition copy from the flat
+design (top-10b with slice-5, both netlists and SPEF) and gives each port group the input and output delays
+that make the partition's own timing as strict as flat timing (doc/constraints.rst, Port budgets from flat
+timing).
+Its figures, before margin:
+
+::
+
+  group                  dir   pins      max      min  worst pin (max)
+  hdr_addr               in     196    751.9     45.9  u_slice1/hdr_addr[43]
+  hdr_cmp_data           in     256    810.5    102.5  u_slice3/hdr_cmp_data[60]
+  hdr_operand            in     256    778.0     38.5  u_slice1/hdr_operand[8]
+  hdr_valid              in       4    752.8    122.2  u_slice0/hdr_valid
+  rd_data                in     256    770.9     89.8  u_slice2/rd_data[29]
+  cmd_valid              out      4    757.9   -132.5  u_slice2/cmd_valid
+  cpl_valid              out      4    823.7    -97.4  u_slice0/cpl_valid
+
+Several groups need more than the 60% (565 ps) that the plan gave the top, and more than the partition can
+leave above 740 ps.
+The partition took the budgets in run slice-6a, whose global route missed setup by 48 ps on one path only:
+
+::
+
+  Startpoint: hdr_valid (input port clocked by clk)
+  Endpoint: u_lookup.buffer_count[1]$_SDFF_PN0_
+                      740.0 1028.0 v input external delay
+       6    5.9   14.0   26.9 1085.7 v input597/Y (BUFx12f_ASAP7_75t_SL)
+       1    1.4   23.8   34.2 1138.2 v _31698_/Y (OR4x1_ASAP7_75t_SL)
+                               -48.0   slack (VIOLATED)
+
+Every other input group kept 20 ps or more (hdr_cmp_data +40.3 ps, rd_data +84.4 ps), and the four control
+outputs at 740 ps kept 42 ps or more.
+hdr_valid now takes 680 ps, and slice-6a was stopped in its detailed route to start slice-6 with that budget.
+The minimum input delays removed 340 of the partition's hold buffers after the tree (5,380 against 5,720),
+since most of them sit on its own scan paths.
+
+Scan chain order
+----------------
+
+Sign-off's equiv and rtl compared the 32 partition scan_in pins as macro inputs, since the stitch had rewired
+them to the top's lockup latches.
+Each chain now runs from the top's scan_in port into the partition's segment, as the RTL wires it, then through
+a lockup latch on the partition's clock pin and the top's share to the scan_out port, so only the nets into the
+scan_out ports differ from the RTL, and [[inserted]] lists those.
+On top-13's placement the stitch gave 32 chains of 1,071 to 1,072 flops.
+The top's scan_in ports then reach no top flop, which also removes the two func hold misses at top SI pins.
+
+Reset pins in shift mode
+------------------------
+
+The shift SDC timed rst_n and ring_rst_n as ordinary inputs, and sign-off found a hold miss of 50.9 ps from
+ring_rst_n into u_ring_reset_sync.stage1.
+They are asynchronous in every mode, so they take the func exception there too (a 941 ps bound and no hold
+requirement), which needs no delay cell.
+
+Synchronizer placement and clock slew
+-------------------------------------
+
+u_ring_reset_sync.stage1 stood at x 3.3 um beside the ring_rst_n pin, 100 um from the rest of ring_clk's
+leaves, and its clock pin had 96.8 ps of slew at sign-off.
+The global placement hook now puts each synchronizer's first stage at its second stage before the stitch.
+
+Slew after timing repair
+------------------------
+
+On top-13's global route, repair_design left no violation, but timing repair and the legalization after it left
+244 pins over the 320 ps slew limit, the SE pins of the scan_en tree at up to 453 ps (a BUFx5 driving 82 SE
+pins over 30 x 11 um).
+repair_design now runs once more at the end of the stage (flow/hooks/global_route.tcl): 74 nets within the 30%
+margin, 23 buffers, none over the limit after it.
+
+Sign-off of top-13
+------------------
+
+``signoff run signoff/aoe_top.toml -j 8 --record`` on top-13 (flow of 6eae637, with slice-5's views) took 43
+minutes and ended:
+
+::
+
+  SIGNOFF FAIL aoe_top (not signed off): 22 passed; failed: rtl, routing, drc, lvs, electrical; open: slack,
+  clocks; not applicable: frozen, antenna, rebuilt, faults, record
+  fail pending/*: nothing fails under the pending row aoe_top:routing: remove the row
+
+The five failures were the pending rows of top-10b with nothing left under them: routing, drc (119 of 594 windows),
+lvs, electrical and rtl passed every item, and equiv passed, so those rows are gone.
+What is left:
+
+::
+
+  fail setup/func/SS: -0.017232 ns (at least 0), u_issue.return_tag[4]$_DFF_P_/QN to u_slice3/rd_data[14];
+       7 of 23356 endpoints miss, by 0.03835 ns in all
+  fail hold/func/FF: -0.002809 ns (at least 0), link_req_hdr[192] to u_ingress.entry_lane[842]$_DFF_P_/D;
+       4 of 23352 endpoints miss, by 0.006672 ns in all
+  fail port_skew/func/SS/clk: 0.048983 ns (at most 0.04705), u_ingress.beat_data[105]$_DFF_P_/CLK at 0.5481,
+       mean 0.4991; 45 of 3400 port registers over
+
+=========================== =================== ===================
+Figure                      top-10b             top-13
+=========================== =================== ===================
+Setup, worst                -48.8 ps (106)      -17.2 ps (7)
+Hold, worst                 -50.9 ps (shift)    -2.8 ps (4)
+Pins over the slew limit    209 (slow)          0
+Clock slew, worst           96.8 ps             within 60 ps
+Port register skew          38.4 ps             49.0 ps (limit 47.05)
+Router violations           302                 0
+drc, lvs                    21 markers, 18      clean
+equiv, rtl                  32 scan_in pins     pass
+Power on the workload       361.4 mW            361.6 mW
+=========================== =================== ===================
+
+The port register skew is new: with the memory pins spread, the link ingress registers at the north end came
+later on their branches than before, and 45 of them stand more than 47 ps from the mean.
+The mutants check passed with one control survivor, 102, which doc/verification.rst shows to be equivalent.
+
+The ECO stage (flow/eco, not yet part of make signoff) was tried on top-13 with 5 ps of setup and 4 ps of hold
+margin: its repair read 38 setup and 15 hold endpoints under the margins on the extracted layout, swapped 26
+cells' threshold voltage and added 15 hold buffers, but repair_design stopped (RSZ-0074, a global route that
+reached 7 of 8 pins) and the incremental global route ended with GRT-0116 (congestion), so no ECO database was
+made.
+
+Own checks on top-13
+--------------------
+
+``make -k checks`` on top-13 with slice-5 (final netlists and SPEF):
+
+::
+
+  PASS scan-shift: 32 of 32 chains shift after exactly their length (1071 to 1072 flops) with the expected inversion
+  PASS x-reset: 0 of 1801 samples of 9 control outputs unknown, in reset from 80 ns and for 200 clk cycles after release
+  FAIL flat-timing: setup WNS -0.076 ns (slow), hold WNS -0.009 ns (fast), func and shift
+  PASS slvt: 17818 of 173826 cells SLVT flat (4 copies of aoe_slice), 10.3%, bound 28%
+  PASS utilization: 68.5% of the core in standard cells and macros, bound 70%
+  FAIL clock-flat: slow skew 118 ps over 100; bounds 595 ps and 100 ps
+
+The flat clock reads 469.6 to 587.1 ps at the slow corner (mean 516.3 ps) and 296.5 to 368.6 ps at the fast
+corner (skew 72.1 ps); top-10b read 563 and 99 ps.
+The latest sinks are the link write-data registers u_ingress.beat_data behind their clock gate, the same
+registers that break the port register skew at sign-off, and the earliest are in u_slice3.
+The trunk's taps are trimmed on estimated wires (flow/aoe_top/trim.tcl), which now carry 1.2 times the
+platform's capacitance, while the tree below them is built on the platform's clock wire figure; that branch is
+the place to look first.
+
+The worst flat path is still the return path into the partitions' rd_data registers, now 75.6 ps short (top-10b:
+121.7 ps), of which 115 ps are slice-5's four input hold buffers that slice-6's minimum input delay removes.
+
+The same check on top-13's netlist with slice-6's (``make check-flat-timing CHECK_SLICE_NETLIST=... CHECK_SLICE_SPEF=...``
+pointed at slice-6; the ports are the same, but the top was not built on slice-6's views) judges the new budgets:
+
+::
+
+  FAIL flat-timing: setup WNS -0.009 ns (slow), hold WNS -0.005 ns (fast), func and shift
+  setup func slow: WNS -0.009 ns, TNS -0.046 ns
+    u_issue.performed_valid$_SDFF_PN0_/D slack -9.410 ps
+    u_merge.u_mask.u_macro/raddr_in[2] slack -8.749 ps
+  hold func fast: WNS -0.005 ns, TNS -0.022 ns
+    u_ingress.entry_lane[842]$_DFF_P_/D slack -5.388 ps
+    u_ingress.beat_data[506]$_DFF_P_/D slack -5.199 ps
+
+=================== ====================== ======================= =======================
+Flat timing         top-10b with slice-5   top-13 with slice-5     top-13 with slice-6
+=================== ====================== ======================= =======================
+Setup WNS, TNS      -121.7 ps, -21.25 ns   -75.6 ps, -5.62 ns      -9.4 ps, -0.05 ns
+Hold WNS            -47 ps (shift)         -9 ps                   -5.4 ps
+=================== ====================== ======================= =======================
+
+Every path into a partition now meets flat; what is left are the top's own misses that sign-off also shows
+(u_slice0/cmd_kind[1] into the merge macros' read addresses and performed_valid, and the hold of three link input
+registers).

@@ -27,5 +27,8 @@ One row for each run that decided something. Timing at placement is with ideal c
 | top-11 | aoe_top | top-9's tree (7d8352e) with the partition's layer adjustments at global route (no repair) | detailed route, stopped at 60% of its first pass | | | | none after 18 extra passes | 13,403 at 60% of the first pass | | routing.rst |
 | top-10b | aoe_top | dcbf96e | GDS (detailed route capped at four passes); first whole sign-off run: SIGNOFF FAIL, 21 passed, 8 failed; setup -48.8, hold -50.9 at sign-off | -3.4 at global route, at u_slice2/scan_en (a flow-only path) | | met with 10 ps margin after 8,102 HB4xp67 and 77 BUFx2 after the tree, 331 more at global route | none after 5 extra passes | 302 router violations; signoff drc 21 markers, lvs 18 shorts | insertion 578.4 ps, skew 85.4 ps at global route; flat after routing 563 ps, 99 ps | clock_tree.rst, routing.rst, signoff.rst |
 | top-12 | aoe_top | top-10b with SLEW_MARGIN 30 and CAP_MARGIN 20 | global route | -5.9 at global route, at u_slice1/scan_en (a flow-only path) | | met with 10 ps margin, 391 buffers at global route | none after 5 extra passes | not run | 158 slew repairs at global route (top-10b: 28) | routing.rst |
+| slice-6a | aoe_slice | 26c6c14 (flat port budgets, hdr_valid at 740 ps) | detailed route, stopped in its first pass | -48.0 at global route, hdr_valid into u_lookup.buffer_count (every other input group +20 or more) | | met with 10 ps margin, 5,380 buffers after the tree | none | not run | | closure.rst |
+| slice-6 | aoe_slice | e8fbec2 (hdr_valid at 680 ps) | GDS; SIGNOFF PASS (29 passed) | +0.04 at global route; +6.3 at sign-off | | +5.1 at sign-off | none | 0 router violations (6 passes, 2 h 23 min at four threads) | insertion 267.1 ps slow, 154.3 ps fast | routing.rst, closure.rst |
+| top-13 | aoe_top | 6eae637 (slice-5's views) | GDS, routed clean; sign-off below | -11.7 at global route (pessimistic estimate, scan_en at 0); -17.2 at sign-off (7 endpoints) | | +5.9 at global route; -2.8 at sign-off (4 endpoints, fast) | none after 9 extra passes | 0 router violations (10 passes, 2 h 45 min at ten threads) | south band densest box 61% (top-10b: 86%) | routing.rst, closure.rst |
 
-Pictures: aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree), aoe_top_cts.png (top-9 after the tree, which replaced the picture of top-6), aoe_slice_final.png (slice-5, routed) and aoe_top_final.png (top-10b, routed, 302 router violations left).
+Pictures: aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree), aoe_top_cts.png (top-9 after the tree, which replaced the picture of top-6), aoe_slice_final.png (slice-5, routed) and aoe_top_final.png (top-13, routed clean).
