@@ -219,3 +219,39 @@ Hold WNS            -47 ps (shift)         -9 ps                   -5.4 ps
 Every path into a partition now meets flat; what is left are the top's own misses that sign-off also shows
 (u_slice0/cmd_kind[1] into the merge macros' read addresses and performed_valid, and the hold of three link input
 registers).
+
+A top on slice-6's views (top-14)
+---------------------------------
+
+top-14 is the top rebuilt from synthesis on slice-6's views with the flow of top-13 (three threads, beside
+top-13's sign-off), taken to global route only.
+Its trunk was balanced to slice-6's insertion (267.1 ps).
+The global route had no overflow after 6 extra passes (37.6% of the tracks) and, read as sign-off reads it (scan_en
+at 0, the estimate with 1.2 times the wire capacitance), setup +0.7 ps and hold +2.4 ps after 374 hold buffers,
+with no pin over the slew limit.
+Its detailed route, sign-off and own checks are the next run; the hold repair after its tree stopped at -55.5 ps
+(u_ingress.entry_lane[147]), which the repair at global route then closed.
+
+Run time
+--------
+
+Stage times of this pass's runs, from the flow's logs (``Elapsed time``) and the sign-off lines:
+
+=============================================== ============ ============ =================================
+Step                                            Threads      Time         Run
+=============================================== ============ ============ =================================
+aoe_slice, synthesis to global route            4            15 min       slice-6
+aoe_slice, detailed route                       4            2 h 29 min   slice-6
+aoe_slice, fill, report, GDS, views             4            about 15 min slice-6
+signoff run signoff/aoe_slice.toml              4            22 min       slice-6
+aoe_top, synthesis to global route              10           40 min       top-13
+aoe_top, detailed route                         10           2 h 52 min   top-13
+aoe_top, fill, report, GDS                      10           about 7 min  top-13
+signoff run signoff/aoe_top.toml                8            43 min       top-13
+make -k checks                                  2            about 16 min top-13 with slice-5
+=============================================== ============ ============ =================================
+
+Run one after the other as ``make signoff`` does, these add up to about 7 h 40 min, over the five hours that a
+clean-checkout ``make signoff`` should take; the two detailed routes are 5 h 20 min of it.
+The partition's route ran at four threads beside the top's; at ten threads slice-5's took 1 h 16 min.
+Every run here pinned its thread count (AOE_THREADS, -j).

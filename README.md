@@ -13,7 +13,8 @@ The specification is in doc/ (reStructuredText; doc/interface.rst gives every po
 The partition **aoe_slice is signed off**: `signoff run signoff/aoe_slice.toml` ended in SIGNOFF PASS on run slice-5
 (layout of 7c20d3c), which the top uses, and again on slice-6 (layout of e8fbec2, sign-off at 4127b1a), the partition rebuilt with port
 budgets taken from the flat paths (setup +6.3 ps, hold +5.1 ps, no router violation).
-No top has been built on slice-6's views yet.
+A top on slice-6's views (top-14) has reached global route only, with setup +0.7 ps and hold +2.4 ps on the
+flow's estimate and no overflow.
 The top **aoe_top is not signed off**: run top-13 (flow of commit 6eae637, on slice-5's views) routed with no
 violation, and `signoff run signoff/aoe_top.toml` on it passed 22 checks, drc, lvs, routing, electrical, equiv and rtl
 among them; two stay open in signoff/pending:
