@@ -7,6 +7,7 @@ AOE_THREADS ?= 4
 export AOE_ROOT AOE_BUILD
 
 include flow/flow.mk
+include flow/eco/eco.mk
 include flow/checks.mk
 include flow/handoff.mk
 -include model/model.mk

@@ -1,0 +1,123 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(AOE_ROOT)/flow/eco/eco_util.tcl
+
+# routed database
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(AOE_ECO_SOURCE)
+log_cmd source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Fillers go before the parasitics are estimated: cells removed afterwards leave the estimator with
+# pending changes, and every repair then stops with EST-0104.
+log_cmd remove_fillers
+
+# Extraction orders every net's wire and splits its segments at the junctions, and the detailed
+# router reads the pieces back as violations (31,347 in one 20 um window of slice-5). The layout
+# is therefore not extracted here: nets the repair changes are estimated from their global
+# routes, and every other net takes the level's own SPEF.
+log_cmd estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $::env(AOE_ECO_SPEF)
+}
+
+# the SDC read once, with the tree built, since its port budgets follow the extracted clock
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(AOE_SDC)
+set_propagated_clock [all_clocks]
+aoe_eco_timing before
+
+# state before the edits; each net's wire checksum stays on the net for the route's comparison
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [aoe_eco_cell $inst]
+}
+set terms [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set terms [$net getName] [aoe_eco_terms $net]
+    odb::dbStringProperty_create $net aoe_eco_wire [zlib crc32 [aoe_eco_shapes $net]]
+  }
+}
+
+# repair
+log_cmd global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+if { [catch { repair_design_helper } message] } {
+  utl::warn FLW 960 "design repair in the ECO stopped: $message"
+}
+set delay_cells {}
+if { [info exists ::env(AOE_HOLD_DELAY_CELLS)] && $::env(AOE_HOLD_DELAY_CELLS) ne "" } {
+  set delay_cells [get_lib_cells $::env(AOE_HOLD_DELAY_CELLS)]
+}
+if { [catch { repair_timing_helper -setup } message] } {
+  utl::warn FLW 961 "setup repair in the ECO stopped: $message"
+}
+if { [llength $delay_cells] > 0 } {
+  unset_dont_use $delay_cells
+}
+if { [catch { repair_timing_helper -hold } message] } {
+  utl::warn FLW 962 "hold repair in the ECO stopped: $message"
+}
+if { [llength $delay_cells] > 0 } {
+  set_dont_use $delay_cells
+}
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+       && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets routed again: new nets, nets whose pins changed, the nets of new, moved or resized cells,
+# and nets that lost their wire: on slice-5 the hold repair left one net with its pins as before
+# but no wire.
+set dirty [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $cells $name] && [dict get $cells $name] eq [aoe_eco_cell $inst] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$net isSpecial] } {
+    continue
+  }
+  if { ![dict exists $terms $name] || [dict get $terms $name] ne [aoe_eco_terms $net]
+       || ([$net getWire] eq "NULL" && [$net getTermCount] > 1) } {
+    dict set dirty $name $net
+  }
+}
+dict for {name net} $dirty {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+log_cmd global_route -end_incremental
+dict for {name net} $dirty {
+  if { [$net getTermCount] > 1 && [llength [$net getGuides]] == 0 } {
+    utl::error FLW 963 "net $name has no global route after the ECO"
+  }
+}
+puts "eco: [dict size $dirty] nets to route again"
+
+# repaired database, for the route
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -1,0 +1,220 @@
+ECO on the routed partition
+===========================
+
+The ECO stage (flow/eco) takes a routed level, repairs what the sign-off parasitics leave, routes again only the
+nets that the repair changed and takes the result through the flow's finish and GDS steps.
+``make LEVEL-eco`` (flow/eco/eco.mk, once it is included after flow/flow.mk) reads build/LEVEL/6_final.odb with the
+level's 6_final.spef and writes the new database set to build/LEVEL/eco (5_route.odb, 6_final.odb, .v, .spef, .gds);
+AOE_ECO_SOURCE=5_route starts from the database before fill.
+Margins and delay cells are the flow's own (HOLD_SLACK_MARGIN, SETUP_SLACK_MARGIN, SLEW_MARGIN, CAP_MARGIN,
+AOE_HOLD_DELAY_CELLS), and a margin given on make's command line reaches the repair.
+
+This record was written on copies of slice-5 in a scratch folder, two threads, on a machine whose other runs
+held 37 to 39 GB of its 47 GB.
+
+The earlier attempt
+-------------------
+
+The first ECO script (extraction, repair, legalization of new cells, the changed nets' wires destroyed, incremental
+global route, detailed route) ran on a copy of slice-5's 5_route.odb.
+Its hold repair added 51 buffers and it destroyed the wires of 384 nets, and the detailed router then counted
+373,307 violations at 30% of its first pass.
+
+The cause is the extraction that the script ran first, in the same session.
+``extract_parasitics`` orders every net's wire for its RC network: all 28,931 wires of slice-5 were encoded anew,
+and on 4,834 nets a segment was split at a junction into two pieces that overlap by one wire width, for example
+net _00000_:
+
+::
+
+  before   W M3 76752 7362 76770 7992
+  after    W M3 76752 7362 76770 7794
+           W M3 76752 7776 76770 7992
+
+The router reads each piece as a wire of its own.
+The router's own check (``drt::check_drc_cmd``) over one window of 20 x 20 um (x and y from 30 to 50 um) of
+slice-5's final database, fill removed, counted:
+
+=================================== ==============
+Database                            Violations
+=================================== ==============
+6_final.odb as read                 11
+the same after extract_parasitics   31,347
+=================================== ==============
+
+The report of the 31,347 lists Rect Only and Short (10,000 of each), Min Area (5,761), end-of-line rules (2,698),
+Metal Spacing (1,997), enclosure (596) and corner spacing (295).
+The window is 5% of the die, so 373,307 by a third of the first pass is the count that the whole die gives.
+
+The other questions that were open on that attempt were settled as follows.
+The fill had been removed (``remove_fillers``) before the edits, and the incremental global route keeps the
+guides of the nets it does not touch: on slice-5, ``global_route -start_incremental`` and ``-end_incremental``
+around five destroyed wires left the guides of all 28,931 nets as they were.
+
+Why a plain detailed route redoes a pass
+----------------------------------------
+
+The detailed router keeps a routed net's wire in its first three passes (its incremental mode, taken whenever any
+net has a wire), but it still loads every such net into every worker of the pass, with its shapes, pins and checks.
+Its first pass on a routed database therefore costs as much as a first pass from scratch, and it reports what
+its checker finds in the routing it read back (the 11 in the window above, a few hundred over the die: 435 at 90%
+of the pass that was tried).
+Its later passes rip up whichever nets those violations name, untouched ones included.
+
+The router is told nothing else about which nets changed: a net is routed again when it has no wire.
+
+Recipe
+------
+
+The stage runs in three OpenROAD sessions.
+
+The repair (flow/eco/eco.tcl, log 5_4_eco):
+
+1. ``read_db`` of the routed database and ``remove_fillers``, before ``estimate_parasitics -global_routing``,
+   and the level's SPEF with ``read_spef -corner`` for each corner; the layout is not extracted.
+2. The level's SDC, read once with ``::clock_tree_built`` set, since its port budgets follow the extracted
+   clock.
+3. ``global_route -start_incremental``, ``repair_design``, ``repair_timing -setup`` and then ``-hold`` through the
+   flow's own procedures.
+4. ``detailed_placement`` with every unchanged cell LOCKED, PLACED again afterwards.
+5. The nets to route again: new nets, nets whose pins changed, the nets of new, moved or resized cells, and nets
+   left without a wire; their wires are destroyed, then ``global_route -end_incremental``.
+   Each net's wire checksum is left on the net as a property for the comparison after the route.
+
+The route (flow/eco/eco_route.tcl, log 5_5_eco_route), in a session without timing data:
+
+1. Every net that kept its wire is handed to the router as special wiring with the same shapes, which it treats
+   as a fixed obstacle; its guides are set aside and its wire is detached meanwhile.
+   Nets with M1, M2 or a V1 or V2 cut within 50 nm of a pin to be routed are left as routed nets, which the
+   router may move.
+2. The database's pin-access catalog is cleared.
+3. ``detailed_route -single_step_dr``, one pass over the die in the incremental mode (``drt::step_dr``), then the
+   router's own repair passes, which visit only the tiles that have violations, until none is left.
+   Every pass uses workers of 14 gcells and eight tries a worker, with the repair passes' costs.
+4. The held nets back (special wiring removed, wire attached, guides restored), the wire checksums compared,
+   ``filler_placement``, ``global_connect``, and 5_route.odb written.
+
+Then the flow's finish (``do-finish``: 6_final.odb, .def, .v and the extracted .spef), the timing of the result
+against its own SPEF at each corner (flow/eco/eco_timing.tcl, log 6_eco_timing), and ``do-gds``.
+
+Test edit
+---------
+
+slice-5 is clean at sign-off, so the test repairs hold to the flow's own margin of 10 ps on the extracted
+parasitics, which the flow had met on its estimates.
+At the fast corner 178 endpoints lie below 10 ps and 7,085 below 25 ps; a trial at 25 ps had inserted over
+1,500 buffers when it was stopped.
+The test ran with slice-5's own constraints (flow/sdc/aoe_slice.sdc at 7c20d3c): the SDC of 26c6c14 and e8fbec2
+gives inputs such as rd_data 740 ps of the period, and slice-5 then misses setup by 51.2 ps at rd_data[57].
+
+The stage ran end to end on the copy in 38 min 21 s with a peak of 5.3 GB (``/usr/bin/time`` over make):
+
+::
+
+  make aoe_slice-eco AOE_THREADS=2 AOE_SDC_aoe_slice=<flow/sdc/aoe_slice.sdc of 7c20d3c>
+
+The repair found 178 endpoints with hold violations and inserted 181 hold buffers, with no setup violation and
+nothing for repair_design; 365 nets were to be routed again (182 new ones, 182 whose pins or cells changed, and
+one that the hold repair had left with its pins as before but without a wire):
+
+::
+
+  [INFO RSZ-0046] Found 178 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 181 hold buffers.
+  eco: 365 nets to route again
+  eco route: 27780 nets held, 968 left to the router, 365 to route, 0.3 min
+
+Timing, worst slack on the level's SPEF before and on the result's own extraction after, each corner read into
+its own SPEF:
+
+=========================== ============ ============ =====================
+                            Before       After        Sign-off of slice-5
+=========================== ============ ============ =====================
+Setup, slow                 +16.3 ps     +16.1 ps     +15.8 ps
+Hold, slow                  +21.5 ps     +23.9 ps
+Setup, fast                 +175.5 ps    +175.4 ps
+Hold, fast                  +4.8 ps      +5.1 ps      +4.8 ps
+Hold endpoints below 10 ps  178          4
+Slew and load violations    0 and 0      0 and 0
+=========================== ============ ============ =====================
+
+The worst hold endpoint after the ECO, u_lookup.g_open[3].entry[17]$_DFF_P_/SI at +5.1 ps, is the one on the net
+that the repair left without a wire: the repair did not raise it, so the worst figure moved by 0.3 ps only.
+
+The detailed route ended clean:
+
+========================== =========== ============ =============
+Pass                       Violations  Elapsed      Peak memory
+========================== =========== ============ =============
+pin access                             10 min 10 s  1.1 GB
+first pass (whole die)     196         9 min 4 s    5.1 GB
+repair, whole die          52          10 min 11 s  5.2 GB
+repair, guide tiles        1           48 s
+repair, guide tiles        1           2 s
+repair, stubborn tiles     0           1 min 41 s   5.2 GB
+========================== =========== ============ =============
+
+The first pass starts at no violation and reports 196 at its end; slice-5's own first pass from scratch counted
+12,930.
+Wires against the source, by checksum of each net's shapes:
+
+===================================================== ========
+Nets                                                  Count
+===================================================== ========
+held as fixed wiring, wire unchanged                  27,780
+left to the router near the pins, wire unchanged      906
+left to the router near the pins, routed again        62
+routed again (pins or cells changed, or wire lost)   183
+new                                                   182
+===================================================== ========
+
+So 28,686 of slice-5's 28,931 nets kept their wires and 245 changed.
+The rest of the stage took under 2 min for the repair, 3 min for the flow's finish (fill copy, final report,
+extraction, drop analysis), 1 min for the timing of the result and 10 s for the GDS.
+At eight threads slice-5's own detailed route took 1 h 16 min (9 h 14 min of processor time); the ECO's route took
+33 min at two threads (about 62 min of processor time), a third of it in pin access.
+
+Traps met on the way
+--------------------
+
+Each of these stopped or spoiled a trial run; the scripts now avoid them.
+
+- Fillers removed after ``estimate_parasitics`` leave the estimator with pending changes, and ``repair_design``
+  and ``repair_timing`` then stop with EST-0104 (inconsistent parasitics state).
+- A special net that keeps its guides stops the router in guide loading (DRT-0218, "Guide is not connected to
+  design"); the held nets' guides are set aside and put back after the route.
+- With held nets special, the router's write-back crashed (SIGSEGV in dbITerm::setAccessPoint) on the access
+  points that the database held; clearing the catalog first cures it.
+- The write-back destroys the wire of every net, special or not: in a trial without the detach all 28,876 held
+  nets came back without a wire, which the checksum comparison reported.
+- With every net held and the router's stock first pass (three tries a worker, no marker cost), the first pass left
+  276 violations; 153 of its 212 shorts, spacing and end-of-line markers on M2 and M3 sat at a pin of a rerouted
+  net, and nets near those pins now stay routable.
+- With the router's stock workers of 7 gcells the first pass held 8 GB after a fifth of the die, which a machine
+  with 9 GB free could not give it; workers of 14 gcells keep it at 5.2 GB.
+- The repository's SDC (26c6c14 and e8fbec2) is newer than slice-5: the test used the SDC of slice-5's commit, and
+  the stage takes another through AOE_SDC_aoe_slice on make's command line.
+
+Open items
+----------
+
+- No sign-off run was made on the ECO's GDS and database, so drc, lvs and the sign-off slack of the result are
+  unchecked.
+- The router's own checker (``drt::check_drc_cmd``), run on the written database with every net routable, counts
+  more markers than on slice-5 in two of four 20 x 20 um windows (26 against 21 at x 60 to 80, y 40 to 60 um;
+  36 against 32 at x 75 to 95, y 55 to 75 um; the same 13 and 11 in the other two): end-of-line keep-out and
+  corner spacing on M4 between nets that the ECO routed again and nets whose wires it kept.
+  The router saw the held nets only as fixed wiring, and whether it misses those rules against fixed wiring or the
+  markers are read-back findings like the 11 in the clean database was not settled.
+- Pin access takes a third of the route; it is the router's own and ran over the whole die.
+- The stage was tried on aoe_slice only.
+- The times were taken with other flow runs on the machine (load 6 to 15 on 15 cores).
+
+On the top
+----------
+
+An earlier state of the stage was tried on top-13 (runs/closure.rst, Sign-off of top-13) with 5 ps of setup and
+4 ps of hold margin: repair_design stopped with RSZ-0074 (a global route that reached 7 of 8 pins), the repair
+swapped 26 cells' threshold voltage and added 15 hold buffers, and the incremental global route ended with
+GRT-0116 (congestion), so the top has no ECO database yet.
+The stage is not yet a step of make signoff.
