@@ -106,5 +106,6 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | make LEVEL-do-STAGE | one ORFS stage by its do- target, without date checks (aoe_top-do-5_1_grt) |
 | make aoe_slice-grid-estimate | the flow's drop analysis of the placed partition at other core M5 pitches |
 | make checks, make test-checks | the own checks beside sign-off (scan shift, four-state reset, flat timing and clock arrival, SLVT share, utilization), and their bad inputs |
+| make LEVEL-eco | an ECO round on a routed level: repair on its SPEF, only the changed nets routed again, finish and GDS into build/LEVEL/eco (runs/eco.rst); not yet a step of make signoff |
 | make signoff | both levels from the committed files to GDS, the partition's views, `signoff run` at both levels and the own checks; hours, outside CI |
 | make handoff, make handoff-check, make test-handoff | the integrator's views of both levels from their final databases in build/handoff (copies, abstract, Liberty and SPEF at three corners, SDC by mode, a manifest), their read-back checks, and the checks' bad inputs; HANDOFF_TOP_DIR and HANDOFF_SLICE_DIR name other build folders |
