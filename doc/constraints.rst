@@ -135,7 +135,7 @@ The reference is the register at the partition's mean clock arrival (at_mean_arr
 from the partition's clock_insertion files.
 The worst pin of the four copies sets each group.
 The common part of the trunk earns no credit here, which leaves the derivation pessimistic by up to 10% of
-the trunk's shared latency.
+the trunk's common latency.
 
 The late budgets get 10 ps of margin for the top's next run, and stay within 565 ps (the plan's 60%) and
 740 ps.
