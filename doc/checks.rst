@@ -246,3 +246,23 @@ slvt          PASS   17,683 of 173,417 cells SLVT flat, 10.2% (aoe_slice 11.1%)
 
 The flat setup misses are deeper than sign-off's own (-48.8 ps), which times each partition by its Liberty view:
 flat, the top's share of the paths into the partitions is longer than the budgets that the partition was built to.
+
+On the routed top top-13 (flow of 6eae637) with slice-5, final netlists and SPEF (``make -k checks``, two
+threads):
+
+============= ====== =====================================================================================
+Check         Result Figure
+============= ====== =====================================================================================
+scan-shift    PASS   32 of 32 chains shift after exactly their length (1071 to 1072 flops), each chain
+                     now running from the partition's segment into the top's share
+x-reset       PASS   0 of 1801 samples of 9 control outputs unknown, synthesized netlists of top-13's build
+utilization   PASS   68.5% of the partition's core in cells and macros (bound 70%), slice-5
+flat-timing   FAIL   setup WNS -0.076 ns (func, slow; u_slice3/rd_data_q[14], behind slice-5's input hold
+                     buffers), hold WNS -0.009 ns (func and shift, fast)
+clock-flat    FAIL   slow insertion 587.1 ps, skew 117.6 ps (the link write-data registers late); fast
+                     insertion 368.6 ps, skew 72.1 ps
+slvt          PASS   17,818 of 173,826 cells SLVT flat, 10.3%
+============= ====== =====================================================================================
+
+With slice-6's netlist and SPEF in place of slice-5's (CHECK_SLICE_NETLIST, CHECK_SLICE_SPEF), flat-timing read
+setup -0.009 ns and hold -0.005 ns, both on the top's own paths (runs/closure.rst).
