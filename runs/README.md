@@ -32,4 +32,4 @@ One row for each run that decided something. Timing at placement is with ideal c
 | top-13 | aoe_top | 6eae637 (slice-5's views) | GDS, routed clean; signoff run: 22 passed, slack and clocks open, the rest of its misses stale pending rows | -11.7 at global route (pessimistic estimate, scan_en at 0); -17.2 at sign-off (7 endpoints) | | +5.9 at global route; -2.8 at sign-off (4 endpoints, fast) | none after 9 extra passes | 0 router violations (10 passes, 2 h 45 min at ten threads) | south band densest box 61% (top-10b: 86%) | routing.rst, closure.rst |
 | top-14 | aoe_top | 46ab97c flow on slice-6's views (build folder of its own) | global route | +0.7 at global route (pessimistic estimate, scan_en at 0) | | +2.4 at global route after 374 buffers | none after 6 extra passes | not run | no pin over the slew limit at global route | closure.rst |
 
-Pictures: aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree), aoe_top_cts.png (top-9 after the tree, which replaced the picture of top-6), aoe_slice_final.png (slice-5, routed) and aoe_top_final.png (top-13, routed clean).
+Pictures: aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree), aoe_top_cts.png (top-9 after the tree, which replaced the picture of top-6), aoe_slice_final.png (slice-5, routed) and aoe_top_final.png (top-13, routed clean) and aoe_slice6_final.png (slice-6, routed clean, signed off).
