@@ -1,12 +1,28 @@
 #!/bin/bash
-# every level from the committed files to GDS, the partition's views, the whole sign-off at both
-# levels and the project's own checks; each step runs whatever the one before it gave, and the
-# summary names every step that failed
+# every level from the committed files to GDS, the partition's views, the top's ECO, the whole
+# sign-off at both levels and the project's own checks. Steps that do not need each other run side
+# by side: the partition's sign-off beside the top's flow up to global route, and the top's sign-off
+# beside the own checks. Each step's thread count is pinned, since a detailed route repeats exactly
+# only at the same count, and no two steps together ask for more than the machine's 15 cores.
+# Each step runs whatever the one before it gave, and the summary names every step that failed.
+# AOE_RELEASE=1 (make release) runs both sign-offs with --release, which wants signoff/pending empty.
 cd "$(dirname "$0")/.." || exit 2
-threads=${AOE_THREADS:-8}
+slice_threads=${AOE_SLICE_THREADS:-15}      # the partition's flow and views, alone on the machine
+top_threads=${AOE_TOP_THREADS:-11}          # the top up to global route, beside the partition's sign-off
+signoff_slice_threads=${AOE_SIGNOFF_SLICE_THREADS:-4}
+route_threads=${AOE_ROUTE_THREADS:-14}      # the top's detailed route and its ECO, alone
+signoff_top_threads=${AOE_SIGNOFF_TOP_THREADS:-12}
+check_jobs=${AOE_CHECK_JOBS:-3}             # own checks beside the top's sign-off
+release=()
+if [ -n "${AOE_RELEASE:-}" ]; then
+  release=(--release)
+fi
+
 mkdir -p build/signoff_run
 summary=build/signoff_run/summary.txt
 : >"$summary"
+begin=$SECONDS
+echo "make signoff at commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown), started $(date -u '+%F %T') UTC" >>"$summary"
 
 step() {
   local name=$1
@@ -21,13 +37,24 @@ step() {
   grep -h "^SIGNOFF" "$log" | tail -n 1 | sed "s/^/$name: /" >>"$summary"
 }
 
-step slice-flow make aoe_slice-finish AOE_THREADS="$threads"
-step slice-views make aoe_slice-views AOE_THREADS="$threads"
-step slice-signoff signoff run signoff/aoe_slice.toml -j "$threads"
-step top-flow make aoe_top-finish AOE_THREADS="$threads"
-step top-eco make aoe_top-eco aoe_top-eco-promote AOE_ECO_MODE=vt AOE_ECO_BLOCK_MARGIN=50 AOE_THREADS="$threads"
-step top-signoff signoff run signoff/aoe_top.toml -j "$threads"
-step checks make checks
+step slice-flow make aoe_slice-finish AOE_THREADS="$slice_threads"
+step slice-views make aoe_slice-views AOE_THREADS="$slice_threads"
 
+step slice-signoff signoff run signoff/aoe_slice.toml -j "$signoff_slice_threads" "${release[@]}" &
+slice_signoff=$!
+step top-cts make aoe_top-cts AOE_THREADS="$top_threads"
+step top-grt make aoe_top-do-5_1_grt AOE_THREADS="$top_threads"
+wait "$slice_signoff"
+
+step top-route make aoe_top-do-route AOE_THREADS="$route_threads"
+step top-eco make aoe_top-eco aoe_top-eco-promote AOE_ECO_MODE=vt AOE_ECO_BLOCK_MARGIN=50 \
+  AOE_THREADS="$route_threads"
+
+step top-signoff signoff run signoff/aoe_top.toml -j "$signoff_top_threads" "${release[@]}" &
+top_signoff=$!
+step checks make -k -j "$check_jobs" checks
+wait "$top_signoff"
+
+echo "make signoff ended $(date -u '+%F %T') UTC after $(((SECONDS - begin) / 60)) min" >>"$summary"
 cat "$summary"
 ! grep -q ": failed" "$summary"
