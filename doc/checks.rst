@@ -211,18 +211,18 @@ On the frozen RTL (f1b728f), the reset check passed again on the synthesized net
 
 On the routed partition slice-5 (7c20d3c) and the top's global route top-9 (7d8352e):
 
-============= ====== =====================================================================================
-Check         Result Figure
-============= ====== =====================================================================================
-scan-shift    PASS   32 of 32 chains shift after exactly their length (1071 to 1072 flops), on both levels'
-                     global-route netlists (``CHECK_STAGE=5_1_grt``)
-x-reset       PASS   0 of 1801 samples of 9 control outputs unknown, synthesized netlists of the frozen RTL
-utilization   PASS   68.5% of the partition's core in cells and macros (bound 70%), 64.9% of the core that
-                     the macros leave, all 28,931 signal nets routed
-flat-timing   not run  the top has no final netlist or SPEF yet
-clock-flat    not run  the top has no final netlist or SPEF yet
-slvt          PASS   17,929 of 179,108 cells SLVT flat, 10.0% (aoe_slice 11.1%), global-route netlists
-============= ====== =====================================================================================
+=========== ======= ======================================================================================
+Check       Result  Figure
+=========== ======= ======================================================================================
+scan-shift  PASS    32 of 32 chains shift after exactly their length (1071 to 1072 flops), on both levels'
+                    global-route netlists (``CHECK_STAGE=5_1_grt``)
+x-reset     PASS    0 of 1801 samples of 9 control outputs unknown, synthesized netlists of the frozen RTL
+utilization PASS    68.5% of the partition's core in cells and macros (bound 70%), 64.9% of the core that
+                    the macros leave, all 28,931 signal nets routed
+flat-timing not run the top has no final netlist or SPEF yet
+clock-flat  not run the top has no final netlist or SPEF yet
+slvt        PASS    17,929 of 179,108 cells SLVT flat, 10.0% (aoe_slice 11.1%), global-route netlists
+=========== ======= ======================================================================================
 
 The scan build took 202 s.
 Its first attempt on these netlists stopped in Verilator, because 206 nets of the top's clock buffers had their

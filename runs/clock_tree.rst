@@ -37,15 +37,15 @@ With a hold margin of 20 ps the repair again ran out of buffers at 4,927, nearly
 (QN of one flop straight to SI of the next), so the margin was set to 10 ps, which still covers the 4 to 6 ps by which
 flat timing reads a partition's hold worse than the partition alone.
 
-==================================== ============== ==============
-aoe_slice after the tree              slice-2        slice-3
-==================================== ============== ==============
-Flop arrival, slow (ps)               up to 376      250.4 to 289.4
-Setup WNS after repair (ps)           -14.1          +1.2
-Hold endpoints before repair          7,047 (20 ps)  5,525 (10 ps)
-Hold buffers                          4,918, stopped 3,526
-Area added by repair                  7.9%           8.9%
-==================================== ============== ==============
+============================ ============== ==============
+aoe_slice after the tree     slice-2        slice-3
+============================ ============== ==============
+Flop arrival, slow (ps)      up to 376      250.4 to 289.4
+Setup WNS after repair (ps)  -14.1          +1.2
+Hold endpoints before repair 7,047 (20 ps)  5,525 (10 ps)
+Hold buffers                 4,918, stopped 3,526
+Area added by repair         7.9%           8.9%
+============================ ============== ==============
 
 Global routing of slice-3 had no overflow (M2 50%, M3 55% and M4 35% of the derated tracks used), and
 after its repair the flow reported a setup slack of +0.2 ps at the slow corner, with 230 more hold buffers.

@@ -160,16 +160,16 @@ The word lookup of mem_rd is split around the port register.
   rt-5  setup_wns_ps  -4.1  setup_tns_ps -4.5  setup_violations 2
         link_req_hdr -> steering hash -> slice compare -> ahead register
 
-==== ======================================================== ========= ========= ========== =========
-Run  RTL                                                      WNS (ps)  TNS (ps)  Endpoints  Cells
-==== ======================================================== ========= ========= ========== =========
-top-3 8ebccf4                                                 -77.3     -3,542.9  93         41,662
-rt-1 bank heads, compare words, queue flag, lookup, completion -31.7    -33.7     2          42,020
-rt-2 lookahead and order flags registered, no kept nets       -76.9     -1,738.8  224        43,209
-rt-3 kept candidate nets, merge read address                  -4.3      -4.3      1          43,093
-rt-4 port register split, two-step word lookup                +2.8      0         0          43,407
-rt-5 a copy of record_valid for the dispatch (f1b728f)        -4.1      -4.5      2          43,305
-==== ======================================================== ========= ========= ========== =========
+===== ========================================================= ======== ======== ========= ======
+Run   RTL                                                       WNS (ps) TNS (ps) Endpoints Cells
+===== ========================================================= ======== ======== ========= ======
+top-3 8ebccf4                                                   -77.3    -3,542.9 93        41,662
+rt-1  bank heads, compare words, queue flag, lookup, completion -31.7    -33.7    2         42,020
+rt-2  lookahead and order flags registered, no kept nets        -76.9    -1,738.8 224       43,209
+rt-3  kept candidate nets, merge read address                   -4.3     -4.3     1         43,093
+rt-4  port register split, two-step word lookup                 +2.8     0        0         43,407
+rt-5  a copy of record_valid for the dispatch (f1b728f)         -4.1     -4.5     2         43,305
+===== ========================================================= ======== ======== ========= ======
 
 Without the kept nets, synthesis merged the copies back and rt-2 was as bad as top-3.
 The remaining near-critical paths (the steering hash into the lookahead registers, the merge read enable, the slice

@@ -192,13 +192,13 @@ instance), which the netlist writers now rename (3e2c73c).
 The detailed route was started from that global route with eight threads.
 It was still running in its third pass when this pass of work ended, so the top has no GDS and no sign-off run:
 
-========= =========== ===============
-Pass      Violations  Elapsed
-========= =========== ===============
-0         34,354      34 min
-1         8,960       47 min
-2         7,045 at 80% of the pass, still running
-========= =========== ===============
+==== ======================== =============
+Pass Violations               Elapsed
+==== ======================== =============
+0    34,354                   34 min
+1    8,960                    47 min
+2    7,045 at 80% of the pass still running
+==== ======================== =============
 
 The partition's first passes left 12,930 and 2,348 in 16 and 21 minutes.
 
