@@ -10,7 +10,6 @@ One row for each run that decided something. Timing at placement is with ideal c
 | top-1 | aoe_top | 151ee0c | detailed placement | -52.0 | -1,143.4 | -1.4 | not run | not run | 326.4 x 176.9 um | placement.rst |
 | top-2 | aoe_top | fd2f3ae | detailed placement | -88.7 | -3,606.0 | -7.9 | not run | not run | 326.4 x 176.9 um, 33.1% of the core in cells | placement.rst |
 | top-3 | aoe_top | 8ebccf4 | detailed placement | -77.3 | -3,542.9 | -0.4 | not run | not run | 326.4 x 176.9 um, 33.1% | placement.rst |
-
 | rt-1 to rt-5 | aoe_top | f1b728f (rt-5) | detailed placement | -31.7 to +2.8; -4.1 at rt-5 | -4.5 at rt-5 | -9.0 | not run | not run | 43,305 cells at synthesis | placement.rst |
 | slice-2 | aoe_slice | 151ee0c RTL, flow before the macro buffers | clock tree, repair stopped (RSZ-0060) | -14.1 | | -74.3 after 4,918 buffers | not run | not run | | clock_tree.rst |
 | slice-3 | aoe_slice | c13d5c3 (RTL be37c9f) | detailed route, stopped in pass 7 | +0.2 at global route | 0 | met with 10 ps margin | none | 85 router violations, M6 pins on straps | 3,526 + 230 hold buffers | clock_tree.rst, routing.rst |
