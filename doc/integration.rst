@@ -261,15 +261,15 @@ signoff/pending holds the remaining items with their figures.
 ============= ==================================================================================================
 Item          State
 ============= ==================================================================================================
-size          43,290 cells of the top's own at synthesis (top-15) against the planned 17,000, within the size
-              check (51,000)
-ECO           the threshold-voltage mode of the ECO stage is a step of make signoff and went through sign-off on
-              top-15; the repair mode (buffers and an incremental route) has no sign-off run, its router check
-              shows up to 5 more M4 end-of-line and corner-spacing markers per 20 um window than slice-5, its
-              held-wire comparison has no committed bad-input case, and on top-13 it stopped in its incremental
-              global route (GRT-0116)
-run time      make signoff has not been run from a clean checkout in one piece; its steps add up to about 6 h 25 min
-              to 7 h 40 min in sequence on this machine, over the five hours aimed at
+run time      no make signoff from a clean checkout has run to its end: rel-0 was stopped by a machine restart in
+              the top's detailed route, and rel-1, on a machine on which every step took 1.9 to 2.3 times as
+              long, signed the partition off under --release and was stopped after the top's first routing pass;
+              the whole run is projected there at about 9 to 10 hours, over the five hours aimed at (runs/closure.rst, Clean-checkout runs), so release 1.0 is not declared
+ECO           the ECO stage's repair mode (buffers and an incremental route), which make signoff does not use,
+              has no sign-off run; its router check shows up to 5 more M4 end-of-line and corner-spacing markers
+              per 20 um window than slice-5, its held-wire comparison has no committed bad-input case, and on
+              top-13 it stopped in its incremental global route (GRT-0116); the threshold-voltage mode's hold pass
+              tests setup against its 5 ps margin only, not against the 50 ps kept at the partitions' pins
 ============= ==================================================================================================
 
 Sign-off times each partition by its Liberty view, which holds none of the partition's own derates (Timing

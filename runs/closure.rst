@@ -372,3 +372,62 @@ detailed routes are most of it.
 The ECO with its margin at the partitions' pins took 30 min end to end on top-15 (the swap session 25 min).
 The partition's route ran at four threads beside the top's; at ten threads slice-5's took 1 h 16 min.
 Every run here pinned its thread count (AOE_THREADS, -j).
+
+Clean-checkout runs
+-------------------
+
+``make release`` (``make signoff`` with both sign-offs under ``--release``) was run twice from a fresh clone, with
+build/ linked to an empty folder, at the thread counts that scripts/signoff.sh pins (partition flow 15, partition
+sign-off 4 beside the top's flow to global route at 11, the top's detailed route and ECO at 14, the top's sign-off
+at 12 beside the own checks).
+Times are those of the run's summary (build/signoff_run/summary.txt) and of the flow's logs (``Elapsed time``).
+
+rel-0 ran at commit d1f01d3 on the machine of the runs above.
+Its routed partition (5_1_grt.odb and 6_final.odb) was byte for byte slice-6's, although slice-6 was routed at
+four threads and rel-0 at fifteen, and the top's 4_cts.odb and 5_1_grt.odb were byte for byte top-15's.
+The partition's sign-off under ``--release`` ended in SIGNOFF PASS (29 passed; setup +6.318 ps, hold +5.115 ps,
+power 61.74 mW).
+A restart of the machine stopped it in the top's detailed route, 1 h 49 min after its start.
+
+rel-1 ran at commit 2d9dbd9 (the same flow and design as d1f01d3; the later commits changed records only) on a
+new machine of the same kind (15 cores, 48 GiB), on which every step took about twice as long:
+
+=============================================== ======== ================== ================== =======
+Step                                            Threads  rel-0 (earlier)    rel-1 (this)       Ratio
+=============================================== ======== ================== ================== =======
+aoe_slice, synthesis to GDS (slice-flow)        15       59 min (3,536 s)   1 h 54 min         1.94
+aoe_slice, its detailed route                   15       43 min             1 h 26 min         2.0
+aoe_slice, views at three corners (slice-views) 15       2 min 7 s          4 min 51 s         2.29
+signoff run signoff/aoe_slice.toml --release    4        21 min (1,255 s)   42 min (2,528 s)   2.01
+aoe_top, synthesis to the tree (top-cts)        11       20 min (1,199 s)   45 min (2,714 s)   2.26
+aoe_top, global route (top-grt)                 11       23 min (1,382 s)   44 min (2,645 s)   1.91
+aoe_top, its router's first pass                14       not recorded       44 min 49 s
+=============================================== ======== ================== ================== =======
+
+The partition's sign-off in rel-1 ended as rel-0's:
+
+::
+
+  slice-signoff: passed in 2528 s
+  slice-signoff: SIGNOFF PASS aoe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +6.318 ps, hold +5.115 ps, power 61.74 mW, 168,864 um of wire, 0 router violations and 68.3%
+utilization, the figures of slice-6 and rel-0.
+The detailed route left 12,848, 2,604, 2,092, 110, 9 and 0 violations, slice-6's counts pass for pass.
+The top's global route had no overflow (809,598 um), and its detailed route's first pass left 31,894
+violations, top-15's count.
+rel-1 was stopped there, 4 h 21 min after its start, since the rest would have run past the eight hours that a run
+can count on; up to that point it had followed top-15 count for count.
+The first 12 characters of the SHA-1 of its databases, for a later run to compare: aoe_slice 5_1_grt.odb
+b13cc9584699 and 6_final.odb ed6fb3ec5343, aoe_top 4_cts.odb 2b76215bfae6 and 5_1_grt.odb 1f9ef4d4978f.
+
+The top's detailed route reached its first pass 3 h 28 min after the start in rel-1 (1 h 49 min in rel-0).
+top-15's route took 2 h 05 min at ten threads on the earlier machine for eight passes, top-9's first pass took
+34 min at eight threads there, and in rel-1 the partition's first pass took 14 of its route's 83 min.
+From these, the top's route on this machine would take about 3 h 20 min to 4 h 30 min, its ECO about 45 min and
+its sign-off beside the own checks about 80 min, so that the whole of ``make signoff`` would take about 9 to
+10 hours here, against the five aimed at and the eight that a run can count on; on the earlier machine the same
+schedule adds up to about 4 h 30 min, which no run has shown in one piece.
+Both figures are projections, not measurements; aoe_run_time in signoff/pending holds them.
+The detailed routes, above all the top's, are most of the run; a shorter one needs fewer first-pass violations at
+the top (the floorplan and placement of its south band, runs/routing.rst), which is a new closure of the top.

@@ -206,3 +206,33 @@ in the work tree):
   SIGNOFF PASS aoe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Neither was run from a clean checkout: the databases are the ones the runs left in build/.
+
+aoe_slice under --release, from a clean checkout (rel-1)
+--------------------------------------------------------
+
+``make release`` at commit 2d9dbd9 on a fresh clone ran ``signoff run signoff/aoe_slice.toml -j 4 --release`` on
+the partition that it had just built (runs/closure.rst, Clean-checkout runs).
+It took 42 min and ended (the last lines of its log):
+
+::
+
+  PASS  gatesim      24 of 24 items passed, 2146 s
+  PASS  rtl          7 of 7 items passed, 2234 s
+  PASS  drc          3 of 3 items passed, 2292 s
+  PASS  mutants      2 of 2 items passed, 2518 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  figures: bench_write_bytes_per_cycle=64 bench_lookups_per_cycle=4 bench_latency_cycles=7 synth_cells=20980
+  die_area_um2=8010.1 core_area_um2=7816.1 cell_area_um2=4469.6 wire_length_um=1.6886e+05 power_mw=61.735
+  period_ns=0.941 setup_slack_ns=0.006318 hold_slack_ns=0.005115 timed_endpoints=25740 exceptions=2
+  excepted_endpoints=0
+  SIGNOFF PASS aoe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its mutation check caught 26 of 30 mutants and 15 of 20 in control logic, and named its survivors (6, 25, 30 and
+31 of all; 91, 96, 102, 103 and 108 of control); they were not read again against the Verification chapter's table
+in this run.
+The run was not made with ``--record``: the partition's rows of runs/signoff.csv are still slice-5's, and its record
+check passed on them (17 of 17 items).
+The top's sign-off was not reached in this run.

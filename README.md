@@ -10,27 +10,46 @@ The specification is in doc/ (reStructuredText; doc/interface.rst gives every po
 
 ## Status
 
-Both levels end in SIGNOFF PASS on their latest runs, and every own check passes on them; `make signoff` has not yet
-been run from a clean checkout in one piece, so release 1.0 is not declared.
+Both levels are signed off on their latest runs (SIGNOFF PASS at aoe_slice on slice-6 and at aoe_top on top-15),
+and every own check passes on them.
+Those runs were made stage by stage in reused build folders on an earlier machine of this kind, whose databases
+went with it.
+Release 1.0 is not declared: no `make signoff` from a clean checkout has run to its end, and on the machine at hand
+it would take about twice the five hours aimed at (signoff/pending, aoe_run_time).
 
 * **aoe_slice** (run slice-6, layout of e8fbec2, port budgets taken from the flat paths): `signoff run
-  signoff/aoe_slice.toml` ended in SIGNOFF PASS (29 passed; setup +6.3 ps, hold +5.1 ps), last run on the database in
-  build/ at checkout 65d3c08.
+  signoff/aoe_slice.toml` ended in SIGNOFF PASS (29 passed; setup +6.3 ps, hold +5.1 ps).
+  The clean-checkout run rel-1 (`make release` at commit 2d9dbd9, on this machine) rebuilt it from the committed
+  files and ended in SIGNOFF PASS under `--release` with the same figures (29 passed; setup +6.318 ps, hold
+  +5.115 ps, power 61.74 mW, 168,864 um of wire, 0 router violations, utilization 68.3%).
+  The earlier clean run rel-0 (commit d1f01d3, earlier machine) had given these figures too, and its routed
+  partition was byte for byte slice-6's.
 * **aoe_top** (run top-15, flow of 2c18d29 on slice-6's views, routed to no violation in 2 h 05 min, then the
   threshold-voltage ECO of d8c79cb that `make signoff` runs with 50 ps more setup margin at the partitions' pins, 343 cells swapped and
   no wire touched): `signoff run signoff/aoe_top.toml --record` ended in SIGNOFF PASS (29 passed; setup +5.3 ps at the slow corner,
   hold +4.3 ps at the fast corner, extracted, 5% OCV; power 361.9 mW on the workload).
+  rel-0 rebuilt the top byte for byte up to global route and was stopped in its detailed route by a machine
+  restart; rel-1 reached a global route with no overflow and, after the top's first routing pass, top-15's count of
+  31,894 violations, and was stopped there 4 h 21 min after its start, since the rest would have run past the eight hours
+  that a run can count on.
 * The own checks on top-15 with slice-6 (`make -k checks`) all pass: scan shift through 32 chains, the four-state
   reset run, flat timing (setup +6 ps, hold +4 ps), the flat clock (slow insertion 545 ps, skew 78 ps), the SLVT
   share (10.4%) and utilization (68.3%).
 * `make handoff` built and read back every view of both levels from these databases (checkout d8c79cb).
-* Both sign-off runs and the checks used the databases that the runs left in build/, not a clean-checkout
+* The top's sign-off run and the own checks used the databases that the runs left in build/, not a clean-checkout
   `make signoff`.
 
-Still open, each in signoff/pending: the top's own logic is larger than planned (43,290 cells against 17,000, within
-the size check), `make signoff` in sequence takes about 6 h 25 min to 7 h 40 min on this machine against the five
-hours aimed at, and the ECO stage's repair mode (buffers and an incremental route) has unexplained router markers and
-stopped on the top; make signoff uses the threshold-voltage mode.
+Still open, in signoff/pending: the run time of `make signoff` (aoe_run_time).
+On this machine each step of rel-1 took 1.9 to 2.3 times as long as on the earlier one (runs/closure.rst,
+Clean-checkout runs), so the whole run is projected at about 9 to 10 hours against the five hours aimed at and the
+eight that a run can count on; the two detailed routes are most of it, and the top's is the longest step.
+Weaknesses that stand without a pending row: the ECO stage's repair mode (buffers and an incremental route), which
+`make signoff` does not use, has unexplained router markers (up to 5 more M4 end-of-line and corner-spacing markers
+per 20 um window than slice-5), no bad-input case for its held-wire comparison, and stopped on top-13 in its
+incremental global route (GRT-0116); the threshold-voltage ECO's hold pass tests setup against its 5 ps margin only,
+not against the 50 ps kept at the partitions' pins.
+The top's own logic is 43,290 cells at synthesis against the 17,000 first planned; the specification gives the size
+from synthesis with its breakdown by unit (doc/specification.rst, Size of the top), within the size check.
 runs/closure.rst records each class of miss, its cause, the fix and the figures before and after.
 The RTL is frozen at commit **f1b728f** (below); later commits changed the flow, constraints, bench and records.
 
@@ -54,6 +73,7 @@ The RTL is frozen at commit **f1b728f** (below); later commits changed the flow,
 | Four-state reset run | no control output unknown after reset | passed: 0 of 1,801 samples of 9 control outputs unknown | make check-x-reset, top-15 | d8c79cb |
 | SLVT share | at most 28% of cells | 10.4% flat on the final netlists | make check-slvt, top-15 with slice-6 | d8c79cb |
 | Scan shift on the routed top | all 32 chains | passed, 32 chains of 1,071 to 1,072 flops | make check-scan-shift, top-15 with slice-6 | d8c79cb |
+| make signoff from a clean checkout | about 5 h | not shown: rel-0 stopped by a machine restart at 1 h 49 min in the top's detailed route; rel-1 signed the partition off under --release and was stopped after the top's first routing pass at 4 h 21 min; projected 9 to 10 h on this machine, about 4 h 30 min on the earlier one (signoff/pending) | rel-0, rel-1 | d1f01d3, 2d9dbd9 |
 
 Open items stand in signoff/pending with their figures.
 
