@@ -34,4 +34,4 @@ One row for each run that decided something. Timing at placement is with ideal c
 | rel-0 | both | d1f01d3, `make release` from a clean clone | partition GDS and sign-off; the top's detailed route, stopped by a machine restart 1 h 49 min after the start | partition +6.318 at sign-off (--release, SIGNOFF PASS, 29 passed) | | partition +5.115 at sign-off | none | partition 0 router violations (43 min at 15 threads) | partition's 5_1_grt.odb and 6_final.odb byte for byte slice-6's; the top's 4_cts.odb and 5_1_grt.odb byte for byte top-15's | closure.rst (Clean-checkout runs) |
 | rel-1 | both | 2d9dbd9 (flow and design of d1f01d3), `make release` from a clean clone on a new machine of the same kind | partition GDS and sign-off; the top's global route; the top's global route and the first pass of its detailed route, stopped there 4 h 21 min after the start | partition +6.318 at sign-off (--release, SIGNOFF PASS, 29 passed) | | partition +5.115 at sign-off | none (top, global route) | partition 0 router violations (12,848, 2,604, 2,092, 110, 9, 0: slice-6's counts; 1 h 26 min at 15 threads); top 31,894 after the first pass (top-15's count, 44 min 49 s at 14 threads) | every step 1.9 to 2.3 times rel-0's time | closure.rst (Clean-checkout runs) |
 
-Pictures: aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree), aoe_top_cts.png (top-9 after the tree, which replaced the picture of top-6), aoe_slice_final.png (slice-5, routed) and aoe_top_final.png (top-15, routed clean, after its ECO) aoe_slice6_final.png (slice-6, routed clean, signed off) and aoe_slice_rel1_final.png (the partition of the clean-checkout run rel-1, routed clean and signed off under --release; `make aoe_slice-images` on its 6_final.odb, reduced to 256 colours with ImageMagick's convert).
+Pictures: aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree), aoe_top_cts.png (top-9 after the tree, which replaced the picture of top-6), aoe_slice_final.png (slice-5, routed) and aoe_top_final.png (top-15, routed clean, after its ECO), aoe_slice6_final.png (slice-6, routed clean, signed off) and aoe_slice_rel1_final.png (the partition of the clean-checkout run rel-1, routed clean and signed off under --release; `make aoe_slice-images` on its 6_final.odb, reduced to 256 colours with ImageMagick's convert).
