@@ -56,6 +56,8 @@ beat still waited in the link_wr port register; merges now never run back to bac
 The survivors left at aoe_slice change nothing that the Interface chapter defines.
 Each was planted by hand in a copy of the RTL, and the twelve runs were compared cycle by cycle with those of the
 design on mem_req, mem_wr, link_cpl, the ready outputs and the ring.
+The same comparison finds a difference in 10 of the 12 runs when the close select of the first open line is
+inverted.
 
 .. list-table::
    :header-rows: 1
@@ -77,10 +79,22 @@ design on mem_req, mem_wr, link_cpl, the ready outputs and the ring.
    * - Clock of release queue entry 10 taken from its gate's latch alone
      - The entry loads at the falling edge of the cycle in which it is pushed, with the same data, and no command
        reads an entry in that cycle. The outputs are those of the design in every run.
+   * - Reset of the third open line's merge count
+     - The count of a line is read only while the line is open, and taking the line clears it in the same cycle.
+       A count that survives a reset therefore sits on a free line until it is cleared.
+       With 9 forced into the count of line 2 of every slice after each reset, the outputs are those of the
+       design in every run.
    * - Turn among the atomic entries, and the header's priority held at zero
      - The order of write-backs to different lines and the latency of a header under load change.
        The Interface chapter leaves both free and the lookup model treats the choice as free, so no check is written
        against them.
+
+The partition's draw on slice-6 and in rel-1 (26 of 30, and 15 of 20 in control logic) left nine survivors, each
+under a row of the table: 25 and 31 (the turn among the atomic entries), 30 (the clock of release queue entry 10),
+96 (the issue index), 102 and 103 (the header's priority), 91 and 108 (close select and merge count of line 3, the
+fourth open line) and 6 (the reset of line 2's merge count).
+In none of the twelve runs is line 3 taken in any slice, and line 2's count is zero at every reset, so survivor 6
+was compared with the count forced as the table says.
 
 At aoe_top the mutant that lets the merge copies of one slice run back to back survived these runs.
 With one slice unguarded, copies can fill at most four cycles in a row (a copy of another slice, then three of that
@@ -146,5 +160,6 @@ It starts memories, uninitialized variables and associative arrays' defaults fro
 so the bench reads an absent memory line only after testing that it exists (a conditional expression would insert
 the line with its random default), and the ring master ignores ring_out until the power-on reset has reached the
 ring node.
-On the partition's netlists (slice-5) every run passes; the top's synthesized netlist passes every run as well,
-and its final netlist has not been simulated, since it does not exist yet.
+The check passed on the synthesized and final netlists of the partition (slice-5, slice-6, and rel-1 under
+``--release``) and of the top (top-10b and top-15), where the runs record shows it with 24 of 24 items on
+slice-5, rel-1 and top-10b and top-15's run passed every check (Sign-off runs record).

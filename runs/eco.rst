@@ -219,7 +219,7 @@ An earlier state of the stage was tried on top-13 (runs/closure.rst, Sign-off of
 4 ps of hold margin: repair_design stopped with RSZ-0074 (a global route that reached 7 of 8 pins), the repair
 swapped 26 cells' threshold voltage and added 15 hold buffers, and the incremental global route ended with
 GRT-0116 (congestion), so the repair made no ECO database on the top (the threshold-voltage swap below did).
-The stage is not yet a step of make signoff.
+The repair mode is not a step of make signoff, which runs the threshold-voltage swap below.
 
 Threshold-voltage swap
 ----------------------

@@ -231,8 +231,9 @@ It took 42 min and ended (the last lines of its log):
   SIGNOFF PASS aoe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its mutation check caught 26 of 30 mutants and 15 of 20 in control logic, and named its survivors (6, 25, 30 and
-31 of all; 91, 96, 102, 103 and 108 of control); they were not read again against the Verification chapter's table
-in this run.
+31 of all; 91, 96, 102, 103 and 108 of control).
+They were read afterwards against the Verification chapter's survivor table (Mutants and coverage), where each
+falls under a row; survivor 6, the reset of an open line's merge count, has a row of its own.
 The run was not made with ``--record``: the partition's rows of runs/signoff.csv are still slice-5's, and its record
 check passed on them (17 of 17 items).
 The top's sign-off was not reached in this run.

@@ -49,7 +49,8 @@ per 20 um window than slice-5), no bad-input case for its held-wire comparison, 
 incremental global route (GRT-0116); the threshold-voltage ECO's hold pass tests setup against its 5 ps margin only,
 not against the 50 ps kept at the partitions' pins.
 The partition's mutation draw in rel-1 (26 of 30, 15 of 20 in control) named survivors 6, 25, 30, 31, 91, 96, 102, 103
-and 108; they were not read again against the survivor table of doc/verification.rst.
+and 108; each falls under a row of the survivor table in doc/verification.rst, survivor 6 under a row of its own,
+compared cycle by cycle with the design in all twelve runs.
 The top's own logic is 43,290 cells at synthesis against the 17,000 first planned; the specification gives the size
 from synthesis with its breakdown by unit (doc/specification.rst, Size of the top), within the size check.
 runs/closure.rst records each class of miss, its cause, the fix and the figures before and after.
