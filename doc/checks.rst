@@ -293,3 +293,6 @@ Before the top's ECO took its margin at the partitions' pins, flat-timing failed
 -0.035 ns, on the return path into u_slice3/rd_data_q[10], which sign-off, timing each partition by its Liberty view
 without the partition's derates, read as met; with the margin on the partitions' inputs alone it read -0.011 ns
 (runs/eco.rst, Margin at the partitions' pins).
+
+The clean-checkout run rel-1 (commit 2d9dbd9, ``make -k -j 3 checks`` beside the top's sign-off, 26 min 22 s) gave
+every check above its top-15 result again, figure for figure, on the databases that it had built.

@@ -255,16 +255,17 @@ Open items
 
 The partition is signed off on slice-6 (SIGNOFF PASS), and the top on top-15 after its ECO (SIGNOFF PASS, 29
 checks passed; setup +5.3 ps at the slow corner and hold +4.3 ps at the fast corner, in func and shift).
+The clean-checkout run rel-1 rebuilt both with the same figures and signed them off under ``--release``.
 Flat timing through the hierarchy meets (setup +6.3 ps, hold +4.3 ps, make check-flat-timing).
 signoff/pending holds the remaining items with their figures.
 
 ============= ==================================================================================================
 Item          State
 ============= ==================================================================================================
-run time      no make signoff from a clean checkout has run to its end: rel-0 was stopped by a machine restart in
-              the top's detailed route, and rel-1, on a machine on which every step took 1.9 to 2.3 times as
-              long, signed the partition off under --release and was stopped after the top's first routing pass;
-              the whole run is projected there at about 9 to 10 hours, over the five hours aimed at (runs/closure.rst, Clean-checkout runs), so release 1.0 is not declared
+run time      make signoff from a clean checkout takes 8 h 13 min on this machine, against the five hours aimed
+              at: rel-1 ended in SIGNOFF PASS at both levels under --release with every own check passing, in two
+              pieces, continued from the top's global route after a stop (runs/closure.rst, Clean-checkout
+              runs), so release 1.0 is not declared
 ECO           the ECO stage's repair mode (buffers and an incremental route), which make signoff does not use,
               has no sign-off run; its router check shows up to 5 more M4 end-of-line and corner-spacing markers
               per 20 um window than slice-5, its held-wire comparison has no committed bad-input case, and on

@@ -421,13 +421,80 @@ can count on; up to that point it had followed top-15 count for count.
 The first 12 characters of the SHA-1 of its databases, for a later run to compare: aoe_slice 5_1_grt.odb
 b13cc9584699 and 6_final.odb ed6fb3ec5343, aoe_top 4_cts.odb 2b76215bfae6 and 5_1_grt.odb 1f9ef4d4978f.
 
-The top's detailed route reached its first pass 3 h 28 min after the start in rel-1 (1 h 49 min in rel-0).
-top-15's route took 2 h 05 min at ten threads on the earlier machine for eight passes, top-9's first pass took
-34 min at eight threads there, and in rel-1 the partition's first pass took 14 of its route's 83 min.
-From these, the top's route on this machine would take about 3 h 20 min to 4 h 30 min, its ECO about 45 min and
-its sign-off beside the own checks about 80 min, so that the whole of ``make signoff`` would take about 9 to
-10 hours here, against the five aimed at and the eight that a run can count on; on the earlier machine the same
-schedule adds up to about 4 h 30 min, which no run has shown in one piece.
-Both figures are projections, not measurements; aoe_run_time in signoff/pending holds them.
-The detailed routes, above all the top's, are most of the run; a shorter one needs fewer first-pass violations at
-the top (the floorplan and placement of its south band, runs/routing.rst), which is a new closure of the top.
+rel-1 continued from its global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+rel-1's build folder was kept, and the steps after its global route were run later in it, with the commands and
+thread counts of scripts/signoff.sh at the same commit: the top's detailed route and finish (14 threads), the ECO
+(14), and ``signoff run signoff/aoe_top.toml -j 12 --release`` beside ``make -k -j 3 checks``.
+This is the rest of one clean-checkout run, in two pieces: nothing before the detailed route was run again, and
+the first try of the route, stopped after its first pass, left nothing that the second read.
+
+The route took eight passes, as top-15's did, from top-15's first-pass count, and ended with no violation:
+
+========= =========== ===============
+Pass      Violations  Elapsed
+========= =========== ===============
+0         31,894      39 min 56 s
+1         6,811       55 min 32 s
+2         5,345       44 min 30 s
+3         223         25 min 16 s
+4         8           7 min 53 s
+5 to 7    1, 1, 0     under a minute each
+========= =========== ===============
+
+The router took 2 h 54 min (33.0 CPU hours, peak 30.3 GB), and the step with fill, report and GDS 3 h 09 min.
+The ECO (the threshold-voltage swap with 50 ps more setup margin at the partitions' pins, then finish, timing and
+GDS) took 47 min 45 s and repeated top-15's: 443 swaps for setup and 9 for hold on 343 cells, setup +5.8 ps and
+hold +4.4 ps on its own extraction, every place, footprint, pin and wire as before.
+The top's sign-off under ``--release`` took 48 min 33 s and ended (the last lines of its log):
+
+::
+
+  PASS  record       18 of 18 items passed, 0 s
+  figures: ... synth_cells=43290 die_area_um2=57729 core_area_um2=57187 cell_area_um2=8748.9
+  wire_length_um=7.0189e+05 power_mw=361.92 period_ns=0.941 setup_slack_ns=0.005264 hold_slack_ns=0.004255
+  timed_endpoints=48226 exceptions=10 excepted_endpoints=244 max_delays_ns=0.941
+  SIGNOFF PASS aoe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+These are top-15's figures, and the record check compared them with top-15's row of runs/signoff.csv.
+The own checks beside it (``make -k -j 3 checks``, 26 min 22 s) passed with top-15's figures: 32 of 32 chains
+shift, 0 of 1,801 samples unknown after reset, flat setup +6 ps and hold +4 ps in both modes, the flat clock at
+545 ps and 78 ps of skew slow and 346 ps and 56 ps fast, SLVT 10.4% and utilization 68.3%.
+The first 12 characters of the SHA-1 of the top's databases: 5_route.odb 7c90e52872a0, 6_final.odb after the ECO
+4394440651c7, 6_final.gds 7d2ef39357bd.
+The steps of rel-1 add up to 8 h 13 min: 3 h 28 min to the top's global route, then 4 h 45 min.
+
+What limits the run time on this machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+rel-1's steps, from its summary and the flow's logs (CPU time is user and system time of the OpenROAD and Yosys
+runs):
+
+=============================================== ======== ============ ============ ========================
+Step                                            Threads  Elapsed      CPU          Waits for
+=============================================== ======== ============ ============ ========================
+aoe_slice, synthesis to GDS                     15       1 h 54 min   18.7 h       the checkout
+aoe_slice, of which the detailed route          15       1 h 26 min   17.2 h
+aoe_slice, views at three corners               15       4 min 51 s                the partition's GDS
+aoe_top, synthesis to the tree                  11       45 min       1.7 h        the partition's views
+aoe_top, global route                           11       44 min       2.9 h        the tree
+aoe_top, detailed route, fill, report, GDS      14       3 h 09 min   34.3 h       the global route
+aoe_top, threshold-voltage ECO, finish, GDS     14       47 min 45 s               the top's GDS
+signoff run signoff/aoe_top.toml --release      12       48 min 33 s               the ECO
+signoff run signoff/aoe_slice.toml --release    4        42 min                    the partition's views
+=============================================== ======== ============ ============ ========================
+
+Each step waits for the one named beside it, so the chain from the checkout to the top's sign-off is the run's
+length: 8 h 13 min.
+Without the top's route step (3 h 09 min) the chain is still 5 h 05 min, over the five hours aimed at.
+The two detailed routes already use the whole machine (11 to 13 cores busy on average), and together they need
+50 CPU hours, 3 h 20 min of the machine even with every core busy, so no schedule of these steps fits in five
+hours here.
+The top's steps up to global route keep two to four cores busy: 27 min of the 44 min of global route are the
+setup and hold repair (566 endpoints, 1,018 hold buffers), the tree step's own script takes 15 min, and global
+placement 13 min, mostly in timing analysis and repair, which run on one core.
+A shorter run needs less work, not another order: fewer router passes at the top, whose first three passes
+reroute the whole die whatever their counts (2 h 20 min of the 2 h 54 min here), and a lighter repair at the top's
+global route; each is a new closure of the top and, for the partition's route, of both levels.
+On the earlier machine each measured step took about half as long (rel-0).

@@ -236,4 +236,30 @@ They were read afterwards against the Verification chapter's survivor table (Mut
 falls under a row; survivor 6, the reset of an open line's merge count, has a row of its own.
 The run was not made with ``--record``: the partition's rows of runs/signoff.csv are still slice-5's, and its record
 check passed on them (17 of 17 items).
-The top's sign-off was not reached in this run.
+The top's sign-off was not reached in the first piece of this run.
+
+aoe_top under --release, from the same clean checkout (rel-1)
+-------------------------------------------------------------
+
+rel-1 was continued in its build folder from the top's global route (runs/closure.rst, rel-1 continued from its
+global route), and ``signoff run signoff/aoe_top.toml -j 12 --release`` ran on the top after its ECO, with the
+partition that the first piece had built.
+It took 48 min 33 s (lines of its log, others left out):
+
+::
+
+  PASS  slack        36 of 36 items passed, 375 s
+  PASS  gatesim      24 of 24 items passed, 741 s
+  PASS  mutants      2 of 2 items passed, 1082 s
+          note: survivor 102 (control): rtl/aoe_lookup.sv:558: '|background_grant' stuck at 1, in the logic of u_slice0.u_lookup.header_priority
+  PASS  lvs          7 of 7 items passed, 1185 s
+  PASS  ir           2 of 2 items passed, 1225 s
+  PASS  routing      6 of 6 items passed, 1513 s
+  PASS  drc          3 of 3 items passed, 2433 s
+          note: the deck ran on 119 of the die's 594 windows; --seed draws others
+  PASS  clocks       16 of 16 items passed, 2899 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS aoe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with setup +5.264 ps, hold +4.255 ps and 361.92 mW, top-15's figures; the record check compared them with
+top-15's row of runs/signoff.csv.

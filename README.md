@@ -12,37 +12,40 @@ The specification is in doc/ (reStructuredText; doc/interface.rst gives every po
 
 Both levels are signed off on their latest runs (SIGNOFF PASS at aoe_slice on slice-6 and at aoe_top on top-15),
 and every own check passes on them.
-Those runs were made stage by stage in reused build folders on an earlier machine of this kind, whose databases
-went with it.
-Release 1.0 is not declared: no `make signoff` from a clean checkout has run to its end, and on the machine at hand
-it would take about twice the five hours aimed at (signoff/pending, aoe_run_time).
+The clean-checkout run rel-1 (`make release` at commit 2d9dbd9, on this machine) rebuilt both from the committed
+files and ended in SIGNOFF PASS at both levels under `--release`, with every own check passing and the figures of
+slice-6 and top-15, but in two pieces: it was stopped after the top's first routing pass and continued later from
+the top's global route in the same build folder.
+Its steps add up to 8 h 13 min, against the five hours that one `make signoff` should take, so no run has yet
+signed the design off in one piece and release 1.0 is not declared (signoff/pending, aoe_run_time).
 
 * **aoe_slice** (run slice-6, layout of e8fbec2, port budgets taken from the flat paths): `signoff run
   signoff/aoe_slice.toml` ended in SIGNOFF PASS (29 passed; setup +6.3 ps, hold +5.1 ps).
-  The clean-checkout run rel-1 (`make release` at commit 2d9dbd9, on this machine) rebuilt it from the committed
-  files and ended in SIGNOFF PASS under `--release` with the same figures (29 passed; setup +6.318 ps, hold
-  +5.115 ps, power 61.74 mW, 168,864 um of wire, 0 router violations, utilization 68.3%).
+  rel-1 rebuilt it and ended in SIGNOFF PASS under `--release` with the same figures (29 passed; setup +6.318 ps,
+  hold +5.115 ps, power 61.74 mW, 168,864 um of wire, 0 router violations, utilization 68.3%).
   The earlier clean run rel-0 (commit d1f01d3, earlier machine) had given these figures too, and its routed
   partition was byte for byte slice-6's.
 * **aoe_top** (run top-15, flow of 2c18d29 on slice-6's views, routed to no violation in 2 h 05 min, then the
   threshold-voltage ECO of d8c79cb that `make signoff` runs with 50 ps more setup margin at the partitions' pins, 343 cells swapped and
   no wire touched): `signoff run signoff/aoe_top.toml --record` ended in SIGNOFF PASS (29 passed; setup +5.3 ps at the slow corner,
   hold +4.3 ps at the fast corner, extracted, 5% OCV; power 361.9 mW on the workload).
-  rel-0 rebuilt the top byte for byte up to global route and was stopped in its detailed route by a machine
-  restart; rel-1 reached a global route with no overflow and, after the top's first routing pass, top-15's count of
-  31,894 violations, and was stopped there 4 h 21 min after its start, since the rest would have run past the eight hours
-  that a run can count on.
-* The own checks on top-15 with slice-6 (`make -k checks`) all pass: scan shift through 32 chains, the four-state
-  reset run, flat timing (setup +6 ps, hold +4 ps), the flat clock (slow insertion 545 ps, skew 78 ps), the SLVT
-  share (10.4%) and utilization (68.3%).
-* `make handoff` built and read back every view of both levels from these databases (checkout d8c79cb).
-* The top's sign-off run and the own checks used the databases that the runs left in build/, not a clean-checkout
-  `make signoff`.
+  rel-1 rebuilt it (its route went from top-15's first-pass count of 31,894 to 0 in eight passes, as top-15's
+  did, and its ECO made the same 343 swaps)
+  and ended in SIGNOFF PASS under `--release` (30 passed; setup +5.264 ps, hold +4.255 ps, 361.92 mW), its record
+  check comparing the figures with top-15's.
+* The own checks on top-15 with slice-6 (`make -k checks`) all pass, and passed again on rel-1's databases with the
+  same figures: scan shift through 32 chains, the four-state reset run, flat timing (setup +6 ps, hold +4 ps), the
+  flat clock (slow insertion 545 ps, skew 78 ps), the SLVT share (10.4%) and utilization (68.3%).
+* `make handoff` built and read back every view of both levels from top-15 and slice-6 (checkout d8c79cb); it was
+  not run on rel-1's databases.
 
 Still open, in signoff/pending: the run time of `make signoff` (aoe_run_time).
-On this machine each step of rel-1 took 1.9 to 2.3 times as long as on the earlier one (runs/closure.rst,
-Clean-checkout runs), so the whole run is projected at about 9 to 10 hours against the five hours aimed at and the
-eight that a run can count on; the two detailed routes are most of it, and the top's is the longest step.
+On this machine rel-1's steps up to the top's global route took 1.9 to 2.3 times as long as rel-0's on the earlier
+one, and the steps form one chain: the
+top waits for the partition's views, and each step for the one before it.
+The top's route step takes 3 h 09 min, and without it the chain still takes 5 h 05 min; the two detailed routes
+already keep 11 to 13 cores busy, and the top's steps up to global route are bound by single-core timing repair
+(runs/closure.rst, What limits the run time on this machine).
 Weaknesses that stand without a pending row: the ECO stage's repair mode (buffers and an incremental route), which
 `make signoff` does not use, has unexplained router markers (up to 5 more M4 end-of-line and corner-spacing markers
 per 20 um window than slice-5), no bad-input case for its held-wire comparison, and stopped on top-13 in its
@@ -66,8 +69,8 @@ The RTL is frozen at commit **f1b728f** (below); later commits changed the flow,
 | aoe_top own cells, synthesis | planned 17,000 | 43,290, over the plan (doc/specification.rst, Size of the top); the size check allows 51,000 | top-15 | d8c79cb |
 | Outline at 54% | partition about 95 x 72 um, die about 310 x 165 um | 102.654 x 78.030 um, 326.430 x 176.850 um (die_area goals passed) | runs/synthesis.rst, signoff goals | 9e2c174 |
 | Utilization | at most 70% of the core | 68.3% with macros (partition) | make check-utilization, slice-6 | e8fbec2 |
-| Setup and hold, aoe_slice | met at slow and fast, func and shift | +6.3 ps, +5.1 ps (sign-off, extracted, 5% OCV) | slice-6 | e8fbec2 |
-| Setup and hold, aoe_top | met | setup +5.3 ps (slow), hold +4.3 ps (fast), func and shift (sign-off, extracted, 5% OCV) | top-15 | d8c79cb |
+| Setup and hold, aoe_slice | met at slow and fast, func and shift | +6.3 ps, +5.1 ps (sign-off, extracted, 5% OCV); rel-1 under --release +6.318 ps, +5.115 ps | slice-6, rel-1 | e8fbec2, 2d9dbd9 |
+| Setup and hold, aoe_top | met | setup +5.3 ps (slow), hold +4.3 ps (fast), func and shift (sign-off, extracted, 5% OCV); rel-1 under --release +5.264 ps, +4.255 ps | top-15, rel-1 | d8c79cb, 2d9dbd9 |
 | Flat timing through the hierarchy | met | setup +6 ps (slow), hold +4 ps (fast), func and shift | make check-flat-timing, top-15 with slice-6 | d8c79cb |
 | Clock insertion and skew | 595 ps, 100 ps | sign-off's clocks check passed (port register skew within 47.05 ps); flat: 545 ps and 78 ps slow, 346 ps and 56 ps fast | top-15 | d8c79cb |
 | Routing | no overflow, no violation | aoe_slice: 0 router violations (slice-6); aoe_top: no global overflow, 0 router violations (top-15) | runs/routing.rst, runs/closure.rst | e8fbec2, d8c79cb |
@@ -76,7 +79,7 @@ The RTL is frozen at commit **f1b728f** (below); later commits changed the flow,
 | Four-state reset run | no control output unknown after reset | passed: 0 of 1,801 samples of 9 control outputs unknown | make check-x-reset, top-15 | d8c79cb |
 | SLVT share | at most 28% of cells | 10.4% flat on the final netlists | make check-slvt, top-15 with slice-6 | d8c79cb |
 | Scan shift on the routed top | all 32 chains | passed, 32 chains of 1,071 to 1,072 flops | make check-scan-shift, top-15 with slice-6 | d8c79cb |
-| make signoff from a clean checkout | about 5 h | not shown: rel-0 stopped by a machine restart at 1 h 49 min in the top's detailed route; rel-1 signed the partition off under --release and was stopped after the top's first routing pass at 4 h 21 min; projected 9 to 10 h on this machine, about 4 h 30 min on the earlier one (signoff/pending) | rel-0, rel-1 | d1f01d3, 2d9dbd9 |
+| make signoff from a clean checkout | about 5 h | 8 h 13 min, in two pieces, ending in SIGNOFF PASS at both levels under --release with every own check passing (rel-1); rel-0 stopped by a machine restart at 1 h 49 min (signoff/pending) | rel-0, rel-1 | d1f01d3, 2d9dbd9 |
 
 Open items stand in signoff/pending with their figures.
 
