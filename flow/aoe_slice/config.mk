@@ -22,5 +22,3 @@ export PLACE_DENSITY = 0.64
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(AOE_ROOT)/flow/aoe_slice/global_route.tcl
-# the detailed router's stock schedule without its third pass over every window (flow/hooks/detail_route.tcl)
-export PRE_DETAIL_ROUTE_TCL = $(AOE_ROOT)/flow/hooks/detail_route.tcl

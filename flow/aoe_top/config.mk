@@ -52,5 +52,3 @@ export AOE_WIRE_CAP_SCALE = 1.2
 # routing: M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# the detailed router's stock schedule without its third pass over every window (flow/hooks/detail_route.tcl)
-export PRE_DETAIL_ROUTE_TCL = $(AOE_ROOT)/flow/hooks/detail_route.tcl

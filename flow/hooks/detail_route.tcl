@@ -1,5 +1,6 @@
 # PRE_DETAIL_ROUTE_TCL: the detailed router's pass schedule without its third pass that rips up and
-# reroutes every window (runs/closure.rst, The router's pass schedule).
+# reroutes every window, sourced with AOE_ROUTE_SCHEDULE=short (flow/common.mk; runs/closure.rst, The
+# router's pass schedule).
 #
 # The router's stock schedule starts with three passes that reroute every window that holds a marker
 # (passes 0 to 2), then goes on with passes that rip up only the nets in a marker. On the top, every
