@@ -265,7 +265,9 @@ Item          State
 run time      make signoff from a clean checkout takes 8 h 13 min on this machine, against the five hours aimed
               at: rel-1 ended in SIGNOFF PASS at both levels under --release with every own check passing, in two
               pieces, continued from the top's global route after a stop (runs/closure.rst, Clean-checkout
-              runs), so release 1.0 is not declared
+              runs), so release 1.0 is not declared; the router's schedule without its third pass over every
+              window (AOE_ROUTE_SCHEDULE=short, top-16 and slice-7) brings it to about 7 h 19 min at rel-1's speed
+              and about 5 h 56 min at the speed of those runs, and has not been run at both levels together
 ECO           the ECO stage's repair mode (buffers and an incremental route), which make signoff does not use,
               has no sign-off run; its router check shows up to 5 more M4 end-of-line and corner-spacing markers
               per 20 um window than slice-5, its held-wire comparison has no committed bad-input case, and on

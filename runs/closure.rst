@@ -498,3 +498,122 @@ A shorter run needs less work, not another order: fewer router passes at the top
 reroute the whole die whatever their counts (2 h 20 min of the 2 h 54 min here), and a lighter repair at the top's
 global route; each is a new closure of the top and, for the partition's route, of both levels.
 On the earlier machine each measured step took about half as long (rel-0).
+
+The router's pass schedule (top-16, slice-7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's stock schedule starts with three passes that reroute every window holding a marker (passes 0 to 2),
+and only from the fourth pass on rips up just the nets in a marker.
+In rel-1 every window of the top held a marker after pass 1, so pass 2 cost about as much as pass 0 (44 min 30 s,
+8.7 CPU hours) and removed 1,466 of 6,811 violations, while pass 3, rerouting only the nets in a marker, removed
+5,122 of 5,345 in 25 min 16 s.
+The partition showed the same: its pass 2 went from 2,604 to 2,092 in 22 min 01 s, its pass 3 from 2,092 to 110 in
+14 min 50 s.
+flow/hooks/detail_route.tcl (PRE_DETAIL_ROUTE_TCL at both levels) gives the router its stock schedule without
+pass 2, one pass at a time (``detailed_route -single_step_dr``, ``drt::step_dr``, ``drt::step_end``), and stops at
+the first pass that leaves no violation, as the stock loop does.
+
+top-16 is rel-1's top routed on that schedule from rel-1's saved global route (5_1_grt.odb, SHA-1 prefix
+1f9ef4d4978f, the same as top-15's), at 14 threads, in a build folder of its own (commit 6f860c5); the ECO, the
+top's sign-off and the own checks followed with scripts/signoff.sh's commands.
+Its router log against rel-1's (elapsed time, and CPU time in hours):
+
+====== ======================= ============================== ==============================
+Pass   Rip-up in top-16        rel-1                          top-16
+====== ======================= ============================== ==============================
+0      every window            31,894; 39 min 56 s; 7.97 h    31,894; 27 min 48 s; 5.52 h
+1      every window            6,811; 55 min 32 s; 10.88 h    6,811; 39 min 08 s; 7.78 h
+2      nets in a marker        5,345; 44 min 30 s; 8.67 h     320; 23 min 22 s; 4.39 h
+       (rel-1: every window)
+3      nets in a marker        223; 25 min 16 s; 4.68 h       5; 6 min 20 s; 0.76 h
+4 on   nets in a marker        8, 1, 1, 0; 8 min 35 s; 0.78 h 3, 3, 0; 4 min 52 s; 1.00 h
+Router                         10,739 s; 33.8 h (step)        6,359 s; 20.2 h (step)
+Step   route, fill, report,    3 h 08 min 46 s                1 h 54 min 56 s
+       GDS
+====== ======================= ============================== ==============================
+
+Passes 0 and 1 are the stock ones in both runs and left the same counts, so the schedule's rows are the router's
+own.
+They took 0.70 of rel-1's time, elapsed and CPU alike: the machine ran the same work 1.4 times as fast as during
+rel-1's second piece.
+At rel-1's speed the passes after pass 1 would have taken 49 min instead of 1 h 18 min (8.7 CPU hours instead of
+14.1), so the schedule shortens the top's route by about 29 min there, and by 20 min at the speed of this run.
+
+The route changed the wiring, not the cells: 702,596 um of wire against rel-1's 701,887.
+The routed database read setup -7.5 ps and hold -2.2 ps on its own extraction (rel-1: -8.8 and -3.3), and the ECO
+of ``make signoff`` (50 ps more setup margin at the partitions' pins) made 371 swaps for setup and 7 for hold
+(rel-1: 443 and 9), for setup +7.6 ps and hold +4.3 ps on its own extraction, in 42 min 55 s.
+``signoff run signoff/aoe_top.toml -j 12 --record`` then ended (47 min 26 s):
+
+::
+
+  figures: ... synth_cells=43290 die_area_um2=57729 core_area_um2=57187 cell_area_um2=8748.9
+  wire_length_um=7.026e+05 power_mw=361.92 period_ns=0.941 setup_slack_ns=0.008173 hold_slack_ns=0.004316
+  timed_endpoints=48226 exceptions=10 excepted_endpoints=244 max_delays_ns=0.941
+  SIGNOFF PASS aoe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+and ``make -k -j 3 checks`` beside it passed (23 min 52 s): 32 of 32 chains shift, 0 of 1,801 samples unknown
+after reset, flat setup +6 ps and hold +4 ps in func and shift, the flat clock at 544 ps and 77 ps of skew slow
+and 345 ps and 55 ps fast, SLVT 10.3% and utilization 68.3%.
+Its --record run wrote top-16's figures to a copy of runs/signoff.csv that was not committed, since the
+committed flow keeps the stock schedule (below); the partition's rows of runs/signoff.csv come from a
+``signoff run signoff/aoe_slice.toml -j 4 --record`` on rel-1's partition (slice-6's databases) in the same
+build folder, which ended in SIGNOFF PASS (28 passed) with setup +6.318 ps, hold +5.115 ps and 61.74 mW.
+
+slice-7 is rel-1's partition routed on the same schedule from rel-1's saved global route (5_1_grt.odb, SHA-1
+prefix b13cc9584699, slice-6's), at ten threads beside top-16's ECO and a sign-off run (commit 060351c):
+
+====== ======================= ============================== ==============================
+Pass   Rip-up in slice-7       rel-1 (15 threads)             slice-7 (10 threads)
+====== ======================= ============================== ==============================
+0      every window            12,848; 13 min 42 s; 2.98 h    12,848; 18 min 52 s; 2.43 h
+1      every window            2,604; 24 min 21 s; 5.30 h     2,604; 25 min 24 s; 3.62 h
+2      nets in a marker        2,092; 22 min 01 s; 4.75 h     167; 13 min 25 s; 2.05 h
+       (rel-1: every window)
+3      nets in a marker        110; 14 min 50 s; 3.09 h       21; 4 min 59 s; 0.51 h
+4 on   nets in a marker        9, 0; 8 min 02 s; 0.54 h       0; 1 min 00 s; 0.03 h
+Step   route, fill, report,    1 h 26 min (router 1 h 23 min, 1 h 10 min 17 s (router 1 h 06 min,
+       GDS                     16.7 h)                        9.0 h)
+====== ======================= ============================== ==============================
+
+Passes 0 and 1 again left rel-1's counts, in 0.73 of rel-1's CPU time.
+The passes after pass 1 took 2.6 CPU hours against 8.4, or 3.5 at rel-1's speed: at fifteen threads on rel-1's
+machine the partition's route would be about 25 min shorter.
+Its views were written from the routed partition as ``make aoe_slice-views`` writes them, one corner a session
+(clock insertion 266.8 ps slow and 154.3 ps fast; slice-6: 267.1 and 154.3), and ``signoff run
+signoff/aoe_slice.toml -j 3`` ended in SIGNOFF PASS (29 passed, 39 min 30 s) with setup +6.035 ps, hold +4.826 ps,
+61.74 mW and 169,070 um of wire (slice-6: +6.318 ps, +5.115 ps, 168,864 um).
+The first ``make aoe_slice-views`` in slice-7's folder found the checkout newer than the copied build and rebuilt
+the partition from synthesis; it was stopped in its route, and its placed, clock-tree and global-route databases
+were byte for byte rel-1's (5_1_grt.odb b13cc9584699), 18 min after synthesis began at ten threads.
+The views were then written from the first route.
+The top has not been rebuilt on slice-7's views, and flat timing (make check-flat-timing) has not been run with
+slice-7.
+
+Run time with the short schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The schedule is committed behind ``AOE_ROUTE_SCHEDULE=short`` (flow/common.mk), and the flow without it is the
+one that rel-1 rebuilt and signed off from a clean checkout: top-16 and slice-7 each stand on the other level's
+rel-1 databases, and no closure of both levels on the short schedule (the top rebuilt on slice-7's views) has been
+run.
+
+From rel-1's chain of steps with both routes shortened as measured, ``make signoff`` would take about 7 h 19 min
+at rel-1's speed (8 h 13 min less 29 and 25 min).
+At the speed of these runs, from the steps measured here and rel-1's for the rest: the partition from synthesis to
+global route 18 min (its rebuild in slice-7's folder; rel-1 22 min), its route about 45 min at fifteen threads
+alone (9.0 CPU hours; slice-7 took 1 h 10 min at ten beside other runs), finish and views 8 min, the top up to
+global route about 1 h 20 min (rel-1's 1 h 29 min; single-core steps ran at 0.9 of rel-1's time in that rebuild),
+the top's route step 1 h 55 min, the ECO 43 min and the top's sign-off 47 min: about 5 h 56 min, still over the
+five hours.
+The partition's sign-off and the own checks run beside these steps and do not lengthen the chain.
+
+What limits it is the top: its route step (1 h 55 min, of which the two passes over every window take 1 h 07 min)
+and its steps up to global route, bound by timing repair on one core.
+The machine's speed moved by a factor of 1.4 for the router between rel-1 and these runs, and by 0.9 for the
+single-core steps, so the same work takes between about 6 and 7 h 20 min here.
+Three attempts at the run time have now been made, each on a different cause: the south band spread on top-13 to
+cut the router's first passes (they left more violations, and the route was not shorter), the steps run side by
+side at pinned thread counts (rel-0, rel-1: 8 h 13 min here), and this schedule (29 and 25 min off the two
+routes).
+None reaches five hours on this machine, and aoe_run_time stays in signoff/pending with these figures.

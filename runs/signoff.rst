@@ -234,8 +234,9 @@ Its mutation check caught 26 of 30 mutants and 15 of 20 in control logic, and na
 31 of all; 91, 96, 102, 103 and 108 of control).
 They were read afterwards against the Verification chapter's survivor table (Mutants and coverage), where each
 falls under a row; survivor 6, the reset of an open line's merge count, has a row of its own.
-The run was not made with ``--record``: the partition's rows of runs/signoff.csv are still slice-5's, and its record
-check passed on them (17 of 17 items).
+The run was not made with ``--record``: the partition's rows of runs/signoff.csv were then still slice-5's, and
+its record check passed on them (17 of 17 items).
+They hold slice-6's figures since a later ``--record`` run on rel-1's partition (below).
 The top's sign-off was not reached in the first piece of this run.
 
 aoe_top under --release, from the same clean checkout (rel-1)
@@ -263,3 +264,67 @@ It took 48 min 33 s (lines of its log, others left out):
 
 with setup +5.264 ps, hold +4.255 ps and 361.92 mW, top-15's figures; the record check compared them with
 top-15's row of runs/signoff.csv.
+
+aoe_slice with --record on rel-1's partition
+--------------------------------------------
+
+``signoff run signoff/aoe_slice.toml -j 4 --record`` ran on rel-1's partition (slice-6's databases, copied into
+top-16's build folder) beside top-16's ECO, to bring the partition's rows of runs/signoff.csv from slice-5's
+figures to slice-6's.
+It took 34 min 02 s and ended with rel-1's figures and survivors (lines of its log):
+
+::
+
+  PASS  slack        36 of 36 items passed, 766 s
+  PASS  mutants      2 of 2 items passed, 2034 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  figures: bench_write_bytes_per_cycle=64 bench_lookups_per_cycle=4 bench_latency_cycles=7 synth_cells=20980
+  die_area_um2=8010.1 core_area_um2=7816.1 cell_area_um2=4469.6 wire_length_um=1.6886e+05 power_mw=61.735
+  period_ns=0.941 setup_slack_ns=0.006318 hold_slack_ns=0.005115 timed_endpoints=25740 exceptions=2
+  excepted_endpoints=0
+  SIGNOFF PASS aoe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+aoe_top routed on the short schedule (top-16)
+---------------------------------------------
+
+top-16 is rel-1's top routed from its global route on the router's schedule without its third pass over every
+window (runs/closure.rst, The router's pass schedule), then the ECO of ``make signoff``.
+``signoff run signoff/aoe_top.toml -j 12 --record`` took 47 min 26 s (lines of its log):
+
+::
+
+  PASS  slack        36 of 36 items passed, 266 s
+  PASS  gatesim      24 of 24 items passed, 615 s
+  PASS  lvs          7 of 7 items passed, 1022 s
+  PASS  ir           2 of 2 items passed, 1350 s
+  PASS  mutants      2 of 2 items passed, 1377 s
+          note: survivor 102 (control): rtl/aoe_lookup.sv:558: '|background_grant' stuck at 1, in the logic of u_slice0.u_lookup.header_priority
+  PASS  routing      6 of 6 items passed, 1488 s
+  PASS  drc          3 of 3 items passed, 2319 s
+          note: the deck ran on 119 of the die's 594 windows; --seed draws others
+  PASS  clocks       16 of 16 items passed, 2828 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS aoe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +8.173 ps, hold +4.316 ps, 361.92 mW and 702,596 um of wire.
+The figures went to a copy of runs/signoff.csv in that build's checkout and were not committed: the committed
+flow keeps the stock schedule, and the top's rows stay top-15's.
+
+aoe_slice routed on the short schedule (slice-7)
+------------------------------------------------
+
+slice-7 is rel-1's partition routed from its global route on the same schedule, with its views written again.
+``signoff run signoff/aoe_slice.toml -j 3`` took 39 min 30 s (lines of its log):
+
+::
+
+  PASS  slack        36 of 36 items passed, 1239 s
+  PASS  drc          3 of 3 items passed, 2073 s
+          note: the deck ran on 36 of the die's 88 windows; --seed draws others
+  PASS  record       17 of 17 items passed, 0 s
+  figures: ... cell_area_um2=4469.6 wire_length_um=1.6907e+05 power_mw=61.736 period_ns=0.941
+  setup_slack_ns=0.006035 hold_slack_ns=0.004826 timed_endpoints=25740 exceptions=2 excepted_endpoints=0
+  SIGNOFF PASS aoe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compared the figures with the rows of runs/signoff.csv in slice-7's checkout, slice-5's at that
+commit.

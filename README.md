@@ -10,8 +10,8 @@ The specification is in doc/ (reStructuredText; doc/interface.rst gives every po
 
 ## Status
 
-Both levels are signed off on their latest runs (SIGNOFF PASS at aoe_slice on slice-6 and at aoe_top on top-15),
-and every own check passes on them.
+Both levels are signed off on the runs of the committed flow (SIGNOFF PASS at aoe_slice on slice-6 and at aoe_top on
+top-15), and every own check passes on them.
 The clean-checkout run rel-1 (`make release` at commit 2d9dbd9, on this machine) rebuilt both from the committed
 files and ended in SIGNOFF PASS at both levels under `--release`, with every own check passing and the figures of
 slice-6 and top-15, but in two pieces: it was stopped after the top's first routing pass and continued later from
@@ -41,11 +41,19 @@ signed the design off in one piece and release 1.0 is not declared (signoff/pend
 
 Still open, in signoff/pending: the run time of `make signoff` (aoe_run_time).
 On this machine rel-1's steps up to the top's global route took 1.9 to 2.3 times as long as rel-0's on the earlier
-one, and the steps form one chain: the
-top waits for the partition's views, and each step for the one before it.
-The top's route step takes 3 h 09 min, and without it the chain still takes 5 h 05 min; the two detailed routes
-already keep 11 to 13 cores busy, and the top's steps up to global route are bound by single-core timing repair
-(runs/closure.rst, What limits the run time on this machine).
+one, and the steps form one chain: the top waits for the partition's views, and each step for the one before it.
+Three attempts at it have missed the five hours: the south band spread (top-13), the steps side by side at pinned
+thread counts (rel-0, rel-1) and, in the latest runs, the router's schedule without its third pass over every
+window (`AOE_ROUTE_SCHEDULE=short`, flow/hooks/detail_route.tcl).
+On that schedule the top's route took 1 h 46 min from rel-1's global route (top-16, 29 min less than rel-1's at
+rel-1's speed) and signed off (SIGNOFF PASS, setup +8.173 ps, hold +4.316 ps, every own check passing), and the
+partition's took 1 h 06 min at ten threads (slice-7, about 25 min less) and signed off (SIGNOFF PASS, setup
++6.035 ps, hold +4.826 ps).
+That puts `make signoff` at about 7 h 19 min at rel-1's speed and about 5 h 56 min at the speed of those runs; the
+top's route and its single-core repair up to global route set the rest (runs/closure.rst, Run time with the short
+schedule).
+The schedule stays behind the option: the default flow is the one that rel-1 signed off from a clean checkout,
+and no closure of both levels on the short schedule has been run.
 Weaknesses that stand without a pending row: the ECO stage's repair mode (buffers and an incremental route), which
 `make signoff` does not use, has unexplained router markers (up to 5 more M4 end-of-line and corner-spacing markers
 per 20 um window than slice-5), no bad-input case for its held-wire comparison, and stopped on top-13 in its
@@ -79,7 +87,7 @@ The RTL is frozen at commit **f1b728f** (below); later commits changed the flow,
 | Four-state reset run | no control output unknown after reset | passed: 0 of 1,801 samples of 9 control outputs unknown | make check-x-reset, top-15 | d8c79cb |
 | SLVT share | at most 28% of cells | 10.4% flat on the final netlists | make check-slvt, top-15 with slice-6 | d8c79cb |
 | Scan shift on the routed top | all 32 chains | passed, 32 chains of 1,071 to 1,072 flops | make check-scan-shift, top-15 with slice-6 | d8c79cb |
-| make signoff from a clean checkout | about 5 h | 8 h 13 min, in two pieces, ending in SIGNOFF PASS at both levels under --release with every own check passing (rel-1); rel-0 stopped by a machine restart at 1 h 49 min (signoff/pending) | rel-0, rel-1 | d1f01d3, 2d9dbd9 |
+| make signoff from a clean checkout | about 5 h | 8 h 13 min, in two pieces, ending in SIGNOFF PASS at both levels under --release with every own check passing (rel-1); rel-0 stopped by a machine restart at 1 h 49 min; with AOE_ROUTE_SCHEDULE=short about 7 h 19 min at rel-1's speed and 5 h 56 min at top-16's, from its routes (signoff/pending) | rel-0, rel-1, top-16, slice-7 | d1f01d3, 2d9dbd9, 6f860c5, 060351c |
 
 Open items stand in signoff/pending with their figures.
 
@@ -146,4 +154,5 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | make LEVEL-eco-promote | the ECO's database set in the level's place (the one it replaced kept as 6_final_pre_eco.*) |
 | make test-eco | the ECO's layout check on a toy block, one good and five bad edits |
 | make signoff | both levels from the committed files to GDS, the partition's views, the top's threshold-voltage ECO, `signoff run` at both levels and the own checks; hours, outside CI |
+| AOE_ROUTE_SCHEDULE=short | on any flow or sign-off target: the detailed router's schedule without its third pass over every window at both levels (flow/hooks/detail_route.tcl; runs top-16 and slice-7); off by default |
 | make handoff, make handoff-check, make test-handoff | the integrator's views of both levels from their final databases in build/handoff (copies, abstract, Liberty and SPEF at three corners, SDC by mode, a manifest), their read-back checks, and the checks' bad inputs; HANDOFF_TOP_DIR and HANDOFF_SLICE_DIR name other build folders |

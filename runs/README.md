@@ -33,5 +33,7 @@ One row for each run that decided something. Timing at placement is with ideal c
 | top-15 | aoe_top | 2c18d29 (late clock gates on buffers of their own; slice-6's views), ECO of d8c79cb | GDS, routed clean; threshold-voltage ECO with 50 ps more setup margin at the partitions' pins; SIGNOFF PASS (29 passed) | -8.8 on the routed database's own SPEF; +5.3 at sign-off after the ECO (443 swaps) | | -3.3 (slow) on the routed SPEF; +4.3 at sign-off after the ECO (9 swaps) | none | 0 router violations (8 passes, 2 h 05 min at ten threads) | flat timing +6.3 / +4.3 ps; flat clock 467 to 545 ps slow (skew 78 ps); all own checks pass | clock_tree.rst, closure.rst, eco.rst |
 | rel-0 | both | d1f01d3, `make release` from a clean clone | partition GDS and sign-off; the top's detailed route, stopped by a machine restart 1 h 49 min after the start | partition +6.318 at sign-off (--release, SIGNOFF PASS, 29 passed) | | partition +5.115 at sign-off | none | partition 0 router violations (43 min at 15 threads) | partition's 5_1_grt.odb and 6_final.odb byte for byte slice-6's; the top's 4_cts.odb and 5_1_grt.odb byte for byte top-15's | closure.rst (Clean-checkout runs) |
 | rel-1 | both | 2d9dbd9 (flow and design of d1f01d3), `make release` from a clean clone on a new machine of the same kind | both levels to GDS, the top's ECO, sign-off of both under --release and the own checks, in two pieces: stopped after the top's first routing pass (4 h 21 min), then continued from the top's global route in the same build folder | partition +6.318, top +5.264 at sign-off (--release, SIGNOFF PASS, 29 and 30 passed) | | partition +5.115, top +4.255 at sign-off | none | partition 0 router violations (12,848, 2,604, 2,092, 110, 9, 0: slice-6's counts; 1 h 26 min at 15 threads); top 0 (31,894, 6,811, 5,345, 223, 8, 1, 1, 0; 2 h 54 min at 14 threads) | top-15's figures at both levels (power 61.74 and 361.92 mW); every own check passes; steps add up to 8 h 13 min | closure.rst (Clean-checkout runs), signoff.rst |
+| top-16 | aoe_top | 6f860c5 (the schedule on at the top; AOE_ROUTE_SCHEDULE=short in later commits), from rel-1's global route | GDS, routed clean on the router's schedule without its third pass over every window; the ECO of `make signoff`; SIGNOFF PASS (29 passed, --record to an uncommitted copy) | -7.5 on the routed database's own SPEF; +8.173 at sign-off after the ECO (371 swaps) | | -2.2 on the routed SPEF; +4.316 at sign-off (7 swaps) | none | 0 router violations (31,894, 6,811, 320, 5, 3, 3, 0; 1 h 46 min at 14 threads, 20.2 CPU h; rel-1: 2 h 54 min, 33.8 CPU h) | every own check passes (flat +6 / +4 ps, flat clock 544 ps and 77 ps slow); 702,596 um of wire | closure.rst (The router's pass schedule), signoff.rst |
+| slice-7 | aoe_slice | 060351c (the schedule on at the partition too; AOE_ROUTE_SCHEDULE=short in later commits), from rel-1's global route | GDS, routed clean; views; SIGNOFF PASS (29 passed) | +6.035 at sign-off | | +4.826 at sign-off | none | 0 router violations (12,848, 2,604, 167, 21, 0; 1 h 06 min at ten threads beside other runs, 9.0 CPU h; rel-1: 1 h 23 min at 15, 16.7 CPU h) | insertion 266.8 ps slow, 154.3 ps fast; 169,070 um of wire; the top not rebuilt on its views | closure.rst (The router's pass schedule) |
 
 Pictures: aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree), aoe_top_cts.png (top-9 after the tree, which replaced the picture of top-6), aoe_slice_final.png (slice-5, routed) and aoe_top_final.png (top-15, routed clean, after its ECO), aoe_slice6_final.png (slice-6, routed clean, signed off) aoe_slice_rel1_final.png (the partition of the clean-checkout run rel-1, routed clean and signed off under --release; `make aoe_slice-images` on its 6_final.odb, reduced to 256 colours with ImageMagick's convert) and aoe_top_rel1_final.png (the top of rel-1 after its ECO, signed off under --release; flow/hooks/images.tcl on its 6_final.odb, halved and reduced to 256 colours with convert).
