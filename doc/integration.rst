@@ -430,7 +430,8 @@ model was written moves a slack by 11.8 to 27.1 ps.
 The check also prints the comparison with the partition's derates, which gives the figures of the first estimate
 above.
 
-On top-15 with slice-6 the three checks passed:
+On top-15 with slice-6 the three checks passed, and on rel-1's databases (its checkout, 2d9dbd9) again with the
+same figures, ``make handoff handoff-check`` taking 12 min 55 s:
 
 =============== ==================================================================================================
 Check           Result

@@ -363,6 +363,7 @@ aoe_top, the same with the partitions' margin   4            30 min       top-15
 signoff run signoff/aoe_top.toml                8            39 min       top-15, first ECO
 make -k checks                                  3            14 min       top-15 with slice-6
 make handoff (views and read-back, both levels) 2 sessions   7 min        top-15 with slice-6
+make handoff (views and read-back, both levels) 2 sessions   12 min 55 s  rel-1, in its checkout, beside CI
 =============================================== ============ ============ =================================
 
 Run one after the other as ``make signoff`` does, the steps of slice-6 and top-15 (with the top's ECO) add up to

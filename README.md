@@ -36,8 +36,9 @@ signed the design off in one piece and release 1.0 is not declared (signoff/pend
 * The own checks on top-15 with slice-6 (`make -k checks`) all pass, and passed again on rel-1's databases with the
   same figures: scan shift through 32 chains, the four-state reset run, flat timing (setup +6 ps, hold +4 ps), the
   flat clock (slow insertion 545 ps, skew 78 ps), the SLVT share (10.4%) and utilization (68.3%).
-* `make handoff` built and read back every view of both levels from top-15 and slice-6 (checkout d8c79cb); it was
-  not run on rel-1's databases.
+* `make handoff` built and read back every view of both levels from top-15 and slice-6 (checkout d8c79cb), and again
+  from rel-1's databases in rel-1's checkout (2d9dbd9), with the same counts: `make handoff handoff-check` ended in
+  `PASS handoff-check: 3 of 3 checks passed` after 12 min 55 s.
 
 Still open, in signoff/pending: the run time of `make signoff` (aoe_run_time).
 On this machine rel-1's steps up to the top's global route took 1.9 to 2.3 times as long as rel-0's on the earlier
