@@ -46,6 +46,8 @@ one, and the steps form one chain: the top waits for the partition's views, and 
 Three attempts at it have missed the five hours: the south band spread (top-13), the steps side by side at pinned
 thread counts (rel-0, rel-1) and, in the latest runs, the router's schedule without its third pass over every
 window (`AOE_ROUTE_SCHEDULE=short`, flow/hooks/detail_route.tcl).
+That schedule is now the flow's default (`AOE_ROUTE_SCHEDULE=stock` gives rel-1's); no closure of both levels
+from a clean checkout has yet been run on it.
 On that schedule the top's route took 1 h 46 min from rel-1's global route (top-16, 29 min less than rel-1's at
 rel-1's speed) and signed off (SIGNOFF PASS, setup +8.173 ps, hold +4.316 ps, every own check passing), and the
 partition's took 1 h 06 min at ten threads (slice-7, about 25 min less) and signed off (SIGNOFF PASS, setup
@@ -155,5 +157,5 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | make LEVEL-eco-promote | the ECO's database set in the level's place (the one it replaced kept as 6_final_pre_eco.*) |
 | make test-eco | the ECO's layout check on a toy block, one good and five bad edits |
 | make signoff | both levels from the committed files to GDS, the partition's views, the top's threshold-voltage ECO, `signoff run` at both levels and the own checks; hours, outside CI |
-| AOE_ROUTE_SCHEDULE=short | on any flow or sign-off target: the detailed router's schedule without its third pass over every window at both levels (flow/hooks/detail_route.tcl; runs top-16 and slice-7); off by default |
+| AOE_ROUTE_SCHEDULE=stock | on any flow or sign-off target: the detailed router's stock schedule, on which rel-1 was closed; the default (short) leaves out its third pass over every window at both levels (flow/hooks/detail_route.tcl; runs top-16 and slice-7) |
 | make handoff, make handoff-check, make test-handoff | the integrator's views of both levels from their final databases in build/handoff (copies, abstract, Liberty and SPEF at three corners, SDC by mode, a manifest), their read-back checks, and the checks' bad inputs; HANDOFF_TOP_DIR and HANDOFF_SLICE_DIR name other build folders |
