@@ -148,8 +148,8 @@ aoe_top-check-settings:
 test-macros: macros
 	bash $(AOE_ROOT)/tests/cases/macro_64x64/run.sh $(AOE_MACROS)
 
-test-floorplan-check:
-	bash $(AOE_ROOT)/tests/cases/floorplan_bad/run.sh
+test-floorplan-check: macros
+	AOE_MACROS=$(AOE_MACROS) bash $(AOE_ROOT)/tests/cases/floorplan_bad/run.sh
 
 # placed timing, one corner a session
 $(addsuffix -report-place,$(AOE_LEVELS)): %-report-place:

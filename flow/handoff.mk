@@ -37,5 +37,6 @@ handoff-views:
 handoff-check:
 	$(handoff_check)
 
-test-handoff:
-	bash $(AOE_ROOT)/tests/cases/handoff_bad/run.sh
+# the toy hand-off reads the macro set's Liberty views
+test-handoff: macros
+	AOE_MACROS=$(AOE_MACROS) bash $(AOE_ROOT)/tests/cases/handoff_bad/run.sh
