@@ -50,11 +50,12 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_FINAL_REPORT_TCL = $(AOE_ROOT)/flow/hooks/final_report.tcl
 export SKIP_REPORT_METRICS ?= 1
 
-# detailed routing: the router's stock schedule without its third pass over every window
-# (flow/hooks/detail_route.tcl), which shortened the top's route by 29 min and the partition's by
-# about 25 at rel-1's speed (top-16, slice-7 in runs/closure.rst); AOE_ROUTE_SCHEDULE=stock gives the
-# stock schedule, on which slice-6, top-15 and rel-1 were closed
-AOE_ROUTE_SCHEDULE ?= short
+# detailed routing: the router's stock schedule, on which slice-6, top-15 and rel-1 were closed;
+# AOE_ROUTE_SCHEDULE=short leaves out its third pass over every window (flow/hooks/detail_route.tcl),
+# which shortened the top's route by 29 min and the partition's by about 25 at rel-1's speed (top-16,
+# slice-7); rel-2 ran it from a clean checkout and its top failed sign-off's clock slew and slew
+# checks (runs/closure.rst, rel-2), so it stays an option
+AOE_ROUTE_SCHEDULE ?= stock
 ifeq ($(AOE_ROUTE_SCHEDULE),short)
 export PRE_DETAIL_ROUTE_TCL = $(AOE_ROOT)/flow/hooks/detail_route.tcl
 endif

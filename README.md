@@ -46,8 +46,18 @@ one, and the steps form one chain: the top waits for the partition's views, and 
 Three attempts at it have missed the five hours: the south band spread (top-13), the steps side by side at pinned
 thread counts (rel-0, rel-1) and, in the latest runs, the router's schedule without its third pass over every
 window (`AOE_ROUTE_SCHEDULE=short`, flow/hooks/detail_route.tcl).
-That schedule is now the flow's default (`AOE_ROUTE_SCHEDULE=stock` gives rel-1's); no closure of both levels
-from a clean checkout has yet been run on it.
+rel-2, `make release` from a clean checkout of e471d27 with that schedule as the default, ran in one piece in
+5 h 32 min (started 03:24:38, ended 08:57:24 UTC).
+Its partition ended in SIGNOFF PASS under `--release` (29 passed; setup +6.035 ps, hold +4.826 ps; routed database
+byte for byte slice-7's), and every own check passed on its databases (flat setup +5 ps, hold +2 ps; flat clock
+551 ps and 87 ps of skew slow, 351 ps and 63 ps fast; SLVT 10.4%; utilization 68.3%; 32 of 32 chains).
+Its top, rebuilt on that partition's views and routed on the schedule (31,464, 6,989, 357, 17, 7, 3, 3, 0 router
+violations), ended in SIGNOFF FAIL under `--release`: 28 passed, with setup +11.956 ps and hold +3.167 ps, but the
+clock slew at u_ring_reset_sync.reset_n's clock pin is 79.1 ps at the typical corner against 60 ps (2 of 10,184
+clock pins over), and 38 data pins are over the slew limit at the fast corner (worst 0.3396 ns against 0.32 ns).
+Both were already in the top's database before its ECO (38 slew violations in the ECO's own count); they were not
+traced to their cause in this session.
+So the schedule is an option again (`AOE_ROUTE_SCHEDULE=short`), off by default, and release 1.0 is not declared.
 On that schedule the top's route took 1 h 46 min from rel-1's global route (top-16, 29 min less than rel-1's at
 rel-1's speed) and signed off (SIGNOFF PASS, setup +8.173 ps, hold +4.316 ps, every own check passing), and the
 partition's took 1 h 06 min at ten threads (slice-7, about 25 min less) and signed off (SIGNOFF PASS, setup
@@ -56,7 +66,7 @@ That puts `make signoff` at about 7 h 19 min at rel-1's speed and about 5 h 56 m
 top's route and its single-core repair up to global route set the rest (runs/closure.rst, Run time with the short
 schedule).
 The schedule stays behind the option: the default flow is the one that rel-1 signed off from a clean checkout,
-and no closure of both levels on the short schedule has been run.
+and the one closure of both levels on the short schedule, rel-2, failed at the top as above.
 Weaknesses that stand without a pending row: the ECO stage's repair mode (buffers and an incremental route), which
 `make signoff` does not use, has unexplained router markers (up to 5 more M4 end-of-line and corner-spacing markers
 per 20 um window than slice-5), no bad-input case for its held-wire comparison, and stopped on top-13 in its
@@ -90,7 +100,7 @@ The RTL is frozen at commit **f1b728f** (below); later commits changed the flow,
 | Four-state reset run | no control output unknown after reset | passed: 0 of 1,801 samples of 9 control outputs unknown | make check-x-reset, top-15 | d8c79cb |
 | SLVT share | at most 28% of cells | 10.4% flat on the final netlists | make check-slvt, top-15 with slice-6 | d8c79cb |
 | Scan shift on the routed top | all 32 chains | passed, 32 chains of 1,071 to 1,072 flops | make check-scan-shift, top-15 with slice-6 | d8c79cb |
-| make signoff from a clean checkout | about 5 h | 8 h 13 min, in two pieces, ending in SIGNOFF PASS at both levels under --release with every own check passing (rel-1); rel-0 stopped by a machine restart at 1 h 49 min; with AOE_ROUTE_SCHEDULE=short about 7 h 19 min at rel-1's speed and 5 h 56 min at top-16's, from its routes (signoff/pending) | rel-0, rel-1, top-16, slice-7 | d1f01d3, 2d9dbd9, 6f860c5, 060351c |
+| make signoff from a clean checkout | about 5 h | rel-2 with AOE_ROUTE_SCHEDULE=short (the default at e471d27): 5 h 32 min in one piece, SIGNOFF PASS at aoe_slice and SIGNOFF FAIL at aoe_top (clock slew 79.1 ps against 60, 38 pins over the slew limit); 8 h 13 min, in two pieces, ending in SIGNOFF PASS at both levels under --release with every own check passing (rel-1); rel-0 stopped by a machine restart at 1 h 49 min; with AOE_ROUTE_SCHEDULE=short about 7 h 19 min at rel-1's speed and 5 h 56 min at top-16's, from its routes (signoff/pending) | rel-0, rel-1, top-16, slice-7, rel-2 | d1f01d3, 2d9dbd9, 6f860c5, 060351c, e471d27 |
 
 Open items stand in signoff/pending with their figures.
 
@@ -157,5 +167,5 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | make LEVEL-eco-promote | the ECO's database set in the level's place (the one it replaced kept as 6_final_pre_eco.*) |
 | make test-eco | the ECO's layout check on a toy block, one good and five bad edits |
 | make signoff | both levels from the committed files to GDS, the partition's views, the top's threshold-voltage ECO, `signoff run` at both levels and the own checks; hours, outside CI |
-| AOE_ROUTE_SCHEDULE=stock | on any flow or sign-off target: the detailed router's stock schedule, on which rel-1 was closed; the default (short) leaves out its third pass over every window at both levels (flow/hooks/detail_route.tcl; runs top-16 and slice-7) |
+| AOE_ROUTE_SCHEDULE=short | on any flow or sign-off target: the detailed router's schedule without its third pass over every window at both levels (flow/hooks/detail_route.tcl; runs top-16, slice-7 and rel-2, whose top failed sign-off); off by default, the stock schedule being the one rel-1 signed off |
 | make handoff, make handoff-check, make test-handoff | the integrator's views of both levels from their final databases in build/handoff (copies, abstract, Liberty and SPEF at three corners, SDC by mode, a manifest), their read-back checks, and the checks' bad inputs; HANDOFF_TOP_DIR and HANDOFF_SLICE_DIR name other build folders |
