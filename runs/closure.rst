@@ -618,3 +618,60 @@ cut the router's first passes (they left more violations, and the route was not 
 side at pinned thread counts (rel-0, rel-1: 8 h 13 min here), and this schedule (29 and 25 min off the two
 routes).
 None reaches five hours on this machine, and aoe_run_time stays in signoff/pending with these figures.
+
+rel-2: the short schedule from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+rel-2 is ``make release`` from a clean clone of e471d27, whose flow made ``AOE_ROUTE_SCHEDULE=short`` the
+default at both levels, with the build folder under /var/cache.
+It ran in one piece: started 03:24:38 and ended 08:57:24 UTC, 5 h 32 min.
+Its summary's steps (elapsed seconds; the partition's sign-off runs beside the top's tree and global route, the
+own checks beside the top's sign-off):
+
+=============================================== ======== ==========
+Step                                            Threads  Elapsed
+=============================================== ======== ==========
+slice-flow (synthesis to GDS)                   15       4,336 s
+slice-views                                     15       170 s
+top-cts                                         11       1,826 s
+top-grt                                         11       1,417 s
+slice-signoff (--release)                       4        1,892 s
+top-route                                       14       8,075 s
+top-eco                                         14       1,593 s
+top-signoff (--release)                         12       2,549 s
+checks                                          3 jobs   1,065 s
+=============================================== ======== ==========
+
+The partition's route took 51 min 05 s (12,848, 2,604, 167, 21, 0 violations), and its 5_1_grt.odb
+(b13cc9584699), 5_route.odb and 6_final.odb (c8241d6f0250) were byte for byte slice-7's.
+Its sign-off ended in SIGNOFF PASS under ``--release`` (29 passed) with slice-7's figures: setup +6.035 ps,
+hold +4.826 ps, 61.74 mW, 169,071 um of wire, IR drop 0.37% on VDD and 0.41% on VSS; 26 of 30 and 15 of 20
+mutants killed with rel-1's nine survivors, coverage 100 of 100, gate-level simulation 24 of 24.
+Its clock insertion was 236.8 to 285.9 ps (mean 266.8) slow and 134.2 to 170.5 ps (mean 154.3) fast.
+
+The top was rebuilt on these views, so it is not top-16's top: its tree (4_cts.odb 2b0587a283a5) and global
+route (5_1_grt.odb 131159588e0f) are new, and the global route's worst setup was -1.4 ps at u_slice1/scan_en
+(rel-1: -29.2 ps).
+Its router left 31,464, 6,989, 357, 17, 7, 3, 3 and 0 violations (passes of 30:10, 41:34, 26:43, 11:47, 1:19,
+0:58, 0:52 and 6:31), in 2 h 06 min at 14 threads and a peak of 32 GB, with 727,477 vias.
+Before its ECO the routed database read setup +12.0 ps and hold -0.2 ps at the slow corner, hold -2.1 ps at the
+fast one, and 38 slew violations; the ECO swapped 278 instances (92 and 312 swaps proposed for setup against the
+50 ps margin, 7 for hold).
+The ECO's own reading after its swaps, in the same session, was setup -1022.3 ps slow and -659.0 ps fast; the
+final reading after extraction gave +12.0 ps and +3.2 ps, and sign-off agrees with the latter.
+The in-session reading is not explained, and stands as a weakness of the ECO's report.
+
+``signoff run signoff/aoe_top.toml -j 12 --release`` ended in SIGNOFF FAIL: 28 passed, clocks and electrical
+failed.
+Its figures were setup +11.956 ps, hold +3.167 ps, 361.82 mW and 702,290 um of wire, and the record check passed.
+
+- clocks: slew/func/TT and slew/shift/TT 79.051 ps against 60 ps, at u_ring_reset_sync.reset_n's clock pin, 2 of
+  10,184 clock pins over.
+- electrical: slew/func/FF and slew/shift/FF, 38 pins over the 0.32 ns limit, the worst 0.3396 ns at _49014_/A.
+
+The own checks passed beside it: 32 of 32 chains of 1,071 to 1,072 flops shift, 0 of 1,801 samples unknown after
+reset, flat setup +5 ps and hold +2 ps, the flat clock at 551 ps and 87 ps of skew slow and 351 ps and 63 ps
+fast, SLVT 17,840 of 172,332 cells (10.4%) and utilization 68.3%.
+Both misses were in the top's database before its ECO, which counts slew violations but does not repair them.
+The build folder was lost with the machine before either was traced, so the default went back to the stock
+schedule, which rel-1 signed off at both levels from a clean checkout, and release 1.0 was not declared.
