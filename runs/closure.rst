@@ -675,3 +675,39 @@ fast, SLVT 17,840 of 172,332 cells (10.4%) and utilization 68.3%.
 Both misses were in the top's database before its ECO, which counts slew violations but does not repair them.
 The build folder was lost with the machine before either was traced, so the default went back to the stock
 schedule, which rel-1 signed off at both levels from a clean checkout, and release 1.0 was not declared.
+
+rel-3: rel-2 repeated, and the two misses traced
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+rel-3 is ``make release`` with ``AOE_ROUTE_SCHEDULE=short`` from a clean clone of 2e3ef33 (rel-2's flow; the
+commits between change only tests and documents), on a new machine of the same kind, started 11:32:23 UTC.
+Its steps: slice-flow 3,877 s, slice-views 183 s, top-cts 1,780 s, slice-signoff 1,829 s (SIGNOFF PASS under
+``--release``, 29 passed), top-grt 1,049 s, top-route 7,659 s, top-eco 2,135 s, checks 1,214 s (passed).
+The top's sign-off was stopped before it ended, to free the machine; rel-3 gives no sign-off verdict for the top.
+Its top tree database (4_cts.odb, 2b0587a283a5) was byte for byte rel-2's, and the router's first pass left
+rel-2's 31,464 violations.
+Its global-route database differed (837e1206f98e against rel-2's 131159588e0f); the cause was not looked for.
+
+The synchronizer: on rel-3's tree database, u_ring_reset_sync.stage1 and .reset_n stand at x 7.7 and 8.3 um,
+y 90 um, while every leaf buffer of ring_clk's tree is at x 107 to 113 um; each stage's leaf net runs about 100 um
+from its buffer.
+The global placement hook had put the first stage at the second, but the placer had pulled the second to the
+ring_rst_n side as well.
+The hook (flow/hooks/global_place.tcl) now puts both stages at the nearest register of their clock that is not a
+synchronizer stage.
+Run alone on rel-3's placed database, it moved u_ring_reset_sync 97.8 um into the ring_clk registers and the other
+five synchronizers 0.5 to 7.2 um.
+No whole flow has been run with it.
+
+The slew misses: a timing session at the fast corner on rel-3's routed top before its ECO (6_final_pre_eco.odb
+with its SPEF) counted 38 slew violations, rel-2's number.
+The worst pin in rel-2's sign-off, _49014_/A, is one of 103 loads of net15183, driven by a BUFx24 placed by the
+placement repair 25 um north of a column of NAND2 and OA21 cells 2 um wide and 25 um tall.
+The estimates read 143.3 ps on that net with placement parasitics and 40.3 ps with the global route's guides read
+back, where sign-off extracted 339.6 ps.
+The fast Liberty files give input pins the library's default limit of 320 ps, where the slow and typical files
+give 4,000 ps, so such pins are over only at the fast corner; the flow's repair, with its 30% margin, saw no pin
+near the limit.
+The list of the other 37 pins was not written out (the session's script stopped on a net without a driver) and no
+fix for them has been made: the ECO swaps threshold voltages and cannot cut a wire's resistance, and a bound on
+fanout or a wider margin at global route would change every top run after it.

@@ -55,8 +55,13 @@ Its top, rebuilt on that partition's views and routed on the schedule (31,464, 6
 violations), ended in SIGNOFF FAIL under `--release`: 28 passed, with setup +11.956 ps and hold +3.167 ps, but the
 clock slew at u_ring_reset_sync.reset_n's clock pin is 79.1 ps at the typical corner against 60 ps (2 of 10,184
 clock pins over), and 38 data pins are over the slew limit at the fast corner (worst 0.3396 ns against 0.32 ns).
-Both were already in the top's database before its ECO (38 slew violations in the ECO's own count); they were not
-traced to their cause in this session.
+Both were already in the top's database before its ECO (38 slew violations in the ECO's own count).
+rel-3 repeated rel-2 on a new machine (the same tree database and router counts, the same 38 slew violations before
+the ECO; its top's sign-off was stopped before its verdict) and traced both (runs/closure.rst, rel-3): the reset
+synchronizer of ring_clk was placed 98 um from every other ring_clk register, which the global placement hook now
+corrects (commit 51f7396, not yet run through a whole flow), and the worst slew pin is one of 103 loads of a net
+whose estimates (143 ps and 40 ps) fall far short of the 340 ps extracted, at the fast corner, whose Liberty gives
+input pins a 320 ps limit; no fix for the slew misses has been made.
 So the schedule is an option again (`AOE_ROUTE_SCHEDULE=short`), off by default, and release 1.0 is not declared.
 On that schedule the top's route took 1 h 46 min from rel-1's global route (top-16, 29 min less than rel-1's at
 rel-1's speed) and signed off (SIGNOFF PASS, setup +8.173 ps, hold +4.316 ps, every own check passing), and the
