@@ -62,6 +62,8 @@ synchronizer of ring_clk was placed 98 um from every other ring_clk register, wh
 corrects (commit 51f7396, not yet run through a whole flow), and the worst slew pin is one of 103 loads of a net
 whose estimates (143 ps and 40 ps) fall far short of the 340 ps extracted, at the fast corner, whose Liberty gives
 input pins a 320 ps limit; no fix for the slew misses has been made.
+Both misses stand in signoff/pending as aoe_top:clocks and aoe_top:electrical; runs/aoe_top_rel3_final.png and
+runs/rel3_excerpt.txt are rel-3's picture and summary.
 So the schedule is an option again (`AOE_ROUTE_SCHEDULE=short`), off by default, and release 1.0 is not declared.
 On that schedule the top's route took 1 h 46 min from rel-1's global route (top-16, 29 min less than rel-1's at
 rel-1's speed) and signed off (SIGNOFF PASS, setup +8.173 ps, hold +4.316 ps, every own check passing), and the
