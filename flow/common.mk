@@ -50,12 +50,12 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_FINAL_REPORT_TCL = $(AOE_ROOT)/flow/hooks/final_report.tcl
 export SKIP_REPORT_METRICS ?= 1
 
-# detailed routing: the router's stock schedule, on which slice-6, top-15 and rel-1 were closed;
-# AOE_ROUTE_SCHEDULE=short leaves out its third pass over every window (flow/hooks/detail_route.tcl),
-# which shortened the top's route by 29 min and the partition's by about 25 at rel-1's speed (top-16,
-# slice-7); rel-2 ran it from a clean checkout and its top failed sign-off's clock slew and slew
-# checks (runs/closure.rst, rel-2), so it stays an option
-AOE_ROUTE_SCHEDULE ?= stock
+# detailed routing: AOE_ROUTE_SCHEDULE=short (the default) leaves out the router's third pass over every
+# window (flow/hooks/detail_route.tcl), which shortened the top's route by 29 min and the partition's by
+# about 25 at rel-1's speed (top-16, slice-7); rel-2's partition on it was byte for byte slice-7's and
+# signed off, and rel-2's top misses were traced to placement and wire estimates, not to the schedule
+# (runs/closure.rst, rel-2 and rel-3); AOE_ROUTE_SCHEDULE=stock keeps the router's own schedule
+AOE_ROUTE_SCHEDULE ?= short
 ifeq ($(AOE_ROUTE_SCHEDULE),short)
 export PRE_DETAIL_ROUTE_TCL = $(AOE_ROOT)/flow/hooks/detail_route.tcl
 endif

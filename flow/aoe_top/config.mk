@@ -42,6 +42,10 @@ export AOE_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_AS
 # scan_en tree)
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
+# fanout bound for every repair from placement on (flow/hooks/floorplan.tcl): rel-2's 38 pins over the fast
+# corner's 0.32 ns slew limit lay on nets of up to 103 loads that repair left whole, their slew estimated
+# at 143 ps after placement and extracted at 340 ps (runs/closure.rst, rel-3)
+export AOE_MAX_FANOUT = 32
 export POST_GLOBAL_ROUTE_TCL = $(AOE_ROOT)/flow/hooks/global_route.tcl
 
 # wire estimates: signal wire capacitance times 1.2 over the platform's, so that the global-route estimate

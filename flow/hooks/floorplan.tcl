@@ -6,3 +6,9 @@ if { [file exists $swap] } {
 } else {
   utl::warn FLW 920 "$swap is missing: flops stay without scan"
 }
+
+# a fanout bound for the flow's repairs, where the level sets one: write_sdc carries it into every later
+# stage's constraints; sign-off reads the committed SDC, which has none
+if { [info exists ::env(AOE_MAX_FANOUT)] && $::env(AOE_MAX_FANOUT) ne "" } {
+  set_max_fanout $::env(AOE_MAX_FANOUT) [current_design]
+}

@@ -62,9 +62,11 @@ synchronizer of ring_clk was placed 98 um from every other ring_clk register, wh
 corrects (commit 51f7396, not yet run through a whole flow), and the worst slew pin is one of 103 loads of a net
 whose estimates (143 ps and 40 ps) fall far short of the 340 ps extracted, at the fast corner, whose Liberty gives
 input pins a 320 ps limit; no fix for the slew misses has been made.
-Both misses stand in signoff/pending as aoe_top:clocks and aoe_top:electrical; runs/aoe_top_rel3_final.png and
-runs/rel3_excerpt.txt are rel-3's picture and summary.
-So the schedule is an option again (`AOE_ROUTE_SCHEDULE=short`), off by default, and release 1.0 is not declared.
+runs/aoe_top_rel3_final.png and runs/rel3_excerpt.txt are rel-3's picture and summary.
+The flow at this commit is a release candidate: the short schedule is the default again (rel-2's misses were
+traced to placement and wire estimates, not to the schedule), the synchronizer hook stands, and every repair of
+the top from placement on keeps nets within 32 loads (AOE_MAX_FANOUT, flow/hooks/floorplan.tcl).
+No run of this flow has ended yet, so the two misses are not shown to be fixed and release 1.0 is not declared.
 On that schedule the top's route took 1 h 46 min from rel-1's global route (top-16, 29 min less than rel-1's at
 rel-1's speed) and signed off (SIGNOFF PASS, setup +8.173 ps, hold +4.316 ps, every own check passing), and the
 partition's took 1 h 06 min at ten threads (slice-7, about 25 min less) and signed off (SIGNOFF PASS, setup
@@ -72,8 +74,6 @@ partition's took 1 h 06 min at ten threads (slice-7, about 25 min less) and sign
 That puts `make signoff` at about 7 h 19 min at rel-1's speed and about 5 h 56 min at the speed of those runs; the
 top's route and its single-core repair up to global route set the rest (runs/closure.rst, Run time with the short
 schedule).
-The schedule stays behind the option: the default flow is the one that rel-1 signed off from a clean checkout,
-and the one closure of both levels on the short schedule, rel-2, failed at the top as above.
 Weaknesses that stand without a pending row: the ECO stage's repair mode (buffers and an incremental route), which
 `make signoff` does not use, has unexplained router markers (up to 5 more M4 end-of-line and corner-spacing markers
 per 20 um window than slice-5), no bad-input case for its held-wire comparison, and stopped on top-13 in its
@@ -174,5 +174,5 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | make LEVEL-eco-promote | the ECO's database set in the level's place (the one it replaced kept as 6_final_pre_eco.*) |
 | make test-eco | the ECO's layout check on a toy block, one good and five bad edits |
 | make signoff | both levels from the committed files to GDS, the partition's views, the top's threshold-voltage ECO, `signoff run` at both levels and the own checks; hours, outside CI |
-| AOE_ROUTE_SCHEDULE=short | on any flow or sign-off target: the detailed router's schedule without its third pass over every window at both levels (flow/hooks/detail_route.tcl; runs top-16, slice-7 and rel-2, whose top failed sign-off); off by default, the stock schedule being the one rel-1 signed off |
+| AOE_ROUTE_SCHEDULE=stock | on any flow or sign-off target: the detailed router's own schedule at both levels, on which rel-1 signed off; the default, `short`, leaves out its third pass over every window (flow/hooks/detail_route.tcl; runs top-16, slice-7, rel-2 and rel-3) |
 | make handoff, make handoff-check, make test-handoff | the integrator's views of both levels from their final databases in build/handoff (copies, abstract, Liberty and SPEF at three corners, SDC by mode, a manifest), their read-back checks, and the checks' bad inputs; HANDOFF_TOP_DIR and HANDOFF_SLICE_DIR name other build folders |
