@@ -166,3 +166,14 @@ aoe_slice-grid-estimate: aoe_slice-inputs
 	$(foreach pitch,$(AOE_GRID_PITCHES),$(call aoe_orfs,aoe_slice) run \
 	RUN_SCRIPT=$(AOE_ROOT)/flow/aoe_slice/grid_estimate.tcl RUN_LOG_NAME_STEM=3_grid_$(pitch) \
 	AOE_GRID_PITCH=$(pitch) &&) true
+
+# reports on one stage's database (AOE_REPORT_STAGE), one OpenROAD session a corner (flow/reports):
+# LEVEL-report-sync lists every synchronizer stage's clock pin with its leaf buffer, LEVEL-report-slew
+# every pin over 256 ps or its Liberty limit with its net, fanout and driver
+AOE_REPORT_STAGE ?= 5_1_grt
+AOE_REPORT_CORNERS ?= slow typical fast
+$(foreach level,$(AOE_LEVELS),$(foreach report,sync slew,$(level)-report-$(report))): %: | macros
+	$(foreach corner,$(AOE_REPORT_CORNERS),$(call aoe_orfs,$(firstword $(subst -report-, ,$*))) run \
+	RUN_SCRIPT=$(AOE_ROOT)/flow/reports/$(lastword $(subst -report-, ,$*)).tcl \
+	RUN_LOG_NAME_STEM=report_$(lastword $(subst -report-, ,$*))_$(AOE_REPORT_STAGE)_$(corner) \
+	AOE_REPORT_CORNER=$(corner) AOE_REPORT_STAGE=$(AOE_REPORT_STAGE) &&) true

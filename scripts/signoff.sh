@@ -23,6 +23,12 @@ summary=build/signoff_run/summary.txt
 : >"$summary"
 begin=$SECONDS
 echo "make signoff at commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown), started $(date -u '+%F %T') UTC" >>"$summary"
+# the machine, since the top's global route has given different databases on two machines of one kind
+echo "machine: $(nproc) cores, $(grep -m1 'model name' /proc/cpuinfo | cut -d: -f2- | sed 's/^ *//')\
+ (family $(awk -F': ' '/^cpu family/ {print $2; exit}' /proc/cpuinfo),\
+ model $(awk -F': ' '/^model[[:space:]]*:/ {print $2; exit}' /proc/cpuinfo),\
+ flags $(grep -m1 '^flags' /proc/cpuinfo | cut -d: -f2- | tr ' ' '\n' | sort | sha1sum | cut -c1-8)),\
+ $(awk '/MemTotal/ {printf "%.0f GiB", $2 / 1048576}' /proc/meminfo)" >>"$summary"
 
 step() {
   local name=$1

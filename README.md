@@ -169,6 +169,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | make LEVEL-do-route | detailed route to GDS from the saved global route, redoing nothing before it (AOE_ROUTE_ITERATIONS caps the router's passes) |
 | make LEVEL-do-STAGE | one ORFS stage by its do- target, without date checks (aoe_top-do-5_1_grt) |
 | make aoe_slice-grid-estimate | the flow's drop analysis of the placed partition at other core M5 pitches |
+| make LEVEL-report-sync, make LEVEL-report-slew | one stage's database (AOE_REPORT_STAGE: 3_place, 4_cts, 5_1_grt, 6_final or 6_final_pre_eco), one session a corner (AOE_REPORT_CORNERS): every synchronizer stage's clock pin with its leaf buffer, their distance and the pin's slew; every pin over 256 ps (AOE_SLEW_NEAR_PS) or over its Liberty limit, with net, fanout and driver, and the nets' fanout histogram (flow/reports) |
 | make checks, make test-checks | the own checks beside sign-off (scan shift, four-state reset, flat timing and clock arrival, SLVT share, utilization), and their bad inputs |
 | make LEVEL-eco | an ECO round on a routed level into build/LEVEL/eco (runs/eco.rst): by default repair on its SPEF with only the changed nets routed again; AOE_ECO_MODE=vt swaps threshold-voltage flavours and keeps every wire (AOE_ECO_BLOCK_MARGIN adds setup margin at the partitions' pins); then finish and GDS |
 | make LEVEL-eco-promote | the ECO's database set in the level's place (the one it replaced kept as 6_final_pre_eco.*) |
