@@ -262,12 +262,11 @@ signoff/pending holds the remaining items with their figures.
 ============= ==================================================================================================
 Item          State
 ============= ==================================================================================================
-run time      make signoff from a clean checkout takes 8 h 13 min on this machine, against the five hours aimed
-              at: rel-1 ended in SIGNOFF PASS at both levels under --release with every own check passing, in two
-              pieces, continued from the top's global route after a stop (runs/closure.rst, Clean-checkout
-              runs), so release 1.0 is not declared; the router's schedule without its third pass over every
-              window (AOE_ROUTE_SCHEDULE=short, top-16 and slice-7) brings it to about 7 h 19 min at rel-1's speed
-              and about 5 h 56 min at the speed of those runs, and has not been run at both levels together
+run time      make release from a clean checkout ran in one piece in 2 h 41 min on the machine of rel-4 and
+              rel-5 (runs/closure.rst, rel-4), against 5 h 32 min for rel-2 on an earlier machine
+top hold      rel-4 and rel-5 missed hold at the fast corner on the link_wr_data inputs into
+              u_ingress.beat_data (-1.891 ps and -6.485 ps), so release 1.0 is not declared (runs/closure.rst,
+              rel-5; signoff/pending, aoe_top:slack)
 ECO           the ECO stage's repair mode (buffers and an incremental route), which make signoff does not use,
               has no sign-off run; its router check shows up to 5 more M4 end-of-line and corner-spacing markers
               per 20 um window than slice-5, its held-wire comparison has no committed bad-input case, and on

@@ -46,10 +46,11 @@ export CAP_MARGIN = 20
 # corner's 0.32 ns slew limit lay on nets of up to 103 loads that repair left whole, their slew estimated
 # at 143 ps after placement and extracted at 340 ps (runs/closure.rst, rel-3)
 export AOE_MAX_FANOUT = 32
-# hold margin of the global route's repair (flow/hooks/pre_global_route.tcl): rel-4's top read +10.0 ps there,
-# the flow's margin, on the link_wr_data inputs and -1.9 ps at sign-off's fast corner (runs/closure.rst, rel-4)
+# hold margin of the global route's repair (flow/hooks/pre_global_route.tcl), empty for HOLD_SLACK_MARGIN: rel-5
+# ran it at 20 ps and the link_wr_data inputs still left the global route without hold buffers and missed hold
+# at sign-off by 6.5 ps, against rel-4's 1.9 ps at 10 ps (runs/closure.rst, rel-5)
 export PRE_GLOBAL_ROUTE_TCL = $(AOE_ROOT)/flow/hooks/pre_global_route.tcl
-export AOE_GRT_HOLD_MARGIN = 20
+export AOE_GRT_HOLD_MARGIN ?=
 export POST_GLOBAL_ROUTE_TCL = $(AOE_ROOT)/flow/hooks/global_route.tcl
 
 # wire estimates: signal wire capacitance times 1.2 over the platform's, so that the global-route estimate

@@ -17,7 +17,7 @@ files and ended in SIGNOFF PASS at both levels under `--release`, with every own
 slice-6 and top-15, but in two pieces: it was stopped after the top's first routing pass and continued later from
 the top's global route in the same build folder.
 Its steps add up to 8 h 13 min, against the five hours that one `make signoff` should take, so no run has yet
-signed the design off in one piece and release 1.0 is not declared (signoff/pending, aoe_run_time).
+signed the design off in one piece and release 1.0 is not declared (signoff/pending, aoe_top:slack).
 
 * **aoe_slice** (run slice-6, layout of e8fbec2, port budgets taken from the flat paths): `signoff run
   signoff/aoe_slice.toml` ended in SIGNOFF PASS (29 passed; setup +6.3 ps, hold +5.1 ps).
@@ -40,34 +40,38 @@ signed the design off in one piece and release 1.0 is not declared (signoff/pend
   from rel-1's databases in rel-1's checkout (2d9dbd9), with the same counts: `make handoff handoff-check` ended in
   `PASS handoff-check: 3 of 3 checks passed` after 12 min 55 s.
 
-Still open, in signoff/pending: the run time of `make signoff` (aoe_run_time).
-On this machine rel-1's steps up to the top's global route took 1.9 to 2.3 times as long as rel-0's on the earlier
-one, and the steps form one chain: the top waits for the partition's views, and each step for the one before it.
-Three attempts at it have missed the five hours: the south band spread (top-13), the steps side by side at pinned
-thread counts (rel-0, rel-1) and, in the latest runs, the router's schedule without its third pass over every
-window (`AOE_ROUTE_SCHEDULE=short`, flow/hooks/detail_route.tcl).
-rel-2, `make release` from a clean checkout of e471d27 with that schedule as the default, ran in one piece in
-5 h 32 min (started 03:24:38, ended 08:57:24 UTC).
-Its partition ended in SIGNOFF PASS under `--release` (29 passed; setup +6.035 ps, hold +4.826 ps; routed database
-byte for byte slice-7's), and every own check passed on its databases (flat setup +5 ps, hold +2 ps; flat clock
-551 ps and 87 ps of skew slow, 351 ps and 63 ps fast; SLVT 10.4%; utilization 68.3%; 32 of 32 chains).
-Its top, rebuilt on that partition's views and routed on the schedule (31,464, 6,989, 357, 17, 7, 3, 3, 0 router
-violations), ended in SIGNOFF FAIL under `--release`: 28 passed, with setup +11.956 ps and hold +3.167 ps, but the
-clock slew at u_ring_reset_sync.reset_n's clock pin is 79.1 ps at the typical corner against 60 ps (2 of 10,184
-clock pins over), and 38 data pins are over the slew limit at the fast corner (worst 0.3396 ns against 0.32 ns).
-Both were already in the top's database before its ECO (38 slew violations in the ECO's own count).
-rel-3 repeated rel-2 on a new machine (the same tree database and router counts, the same 38 slew violations before
-the ECO; its top's sign-off was stopped before its verdict) and traced both (runs/closure.rst, rel-3): the reset
-synchronizer of ring_clk was placed 98 um from every other ring_clk register, which the global placement hook now
-corrects (commit 51f7396, not yet run through a whole flow), and the worst slew pin is one of 103 loads of a net
-whose estimates (143 ps and 40 ps) fall far short of the 340 ps extracted, at the fast corner, whose Liberty gives
-input pins a 320 ps limit; no fix for the slew misses has been made.
-runs/aoe_top_rel3_final.png and runs/rel3_excerpt.txt are rel-3's picture and summary.
-The flow at this commit is a release candidate: the short schedule is the default again (rel-2's misses were
-traced to placement and wire estimates, not to the schedule), the synchronizer hook stands, and every repair of
-the top from placement on keeps nets within 32 loads (AOE_MAX_FANOUT, flow/hooks/floorplan.tcl).
-No run of this flow has ended yet, so the two misses are not shown to be fixed and release 1.0 is not declared.
-On that schedule the top's route took 1 h 46 min from rel-1's global route (top-16, 29 min less than rel-1's at
+Still open, in signoff/pending: hold at the top on the link_wr_data inputs (aoe_top:slack).
+`make release` now runs in one piece on this machine: rel-4 (commit a566f9c, started 17:57:09 UTC on
+2026-12-22) took 2 h 41 min and rel-5 (c44ce6b) about 3 h, against 5 h 32 min for rel-2 on an earlier machine of
+the same kind and 8 h 13 min for rel-1 in two pieces, so the run-time item (aoe_run_time) is closed on this
+machine's figures.
+rel-4 is the flow at this commit, apart from records and reports: the short router schedule, the synchronizer
+hook, and a bound of 32 loads for every repair of the top from placement on (AOE_MAX_FANOUT,
+flow/hooks/floorplan.tcl).
+Its partition ended in SIGNOFF PASS under `--release` with slice-7's databases byte for byte (29 passed; setup
++6.035 ps, hold +4.826 ps).
+Its top passed clocks and electrical, rel-2's two misses: every synchronizer stage stands 1.6 to 6.7 um from its
+leaf buffer, with 12.8 to 21.0 ps of clock-pin slew at the typical corner after routing (bound 60 ps), no net has
+more than 32 loads, and no pin is over its slew limit at the fast corner (worst standard-cell pin 213.3 ps of
+320 ps with the flow's extraction).
+It ended in SIGNOFF FAIL under `--release` on one class, slack: setup +17.222 ps, but hold -1.891 ps at the fast
+corner on two of 23,352 endpoints, link_wr_data[418] and [392] into u_ingress.beat_data; every own check passed
+(32 of 32 chains, flat setup +5 ps and hold +2 ps, flat clock 569 ps and 90 ps of skew slow, 367 ps and 70 ps
+fast, SLVT 10.4%, utilization 68.3%).
+rel-5 raised the hold margin of the top's global-route repair to 20 ps: the partition and the top's tree came out
+byte for byte rel-4's, the repair added 4,188 hold buffers, and the top's sign-off failed slack on the same
+inputs, -6.485 ps on link_wr_data[430] (its verdict had not been written when these records were).
+On rel-5's global-route database that path has no hold buffer at all and reads -0.2 ps at the fast corner alone,
+although the repair's own table ended at +20.0 ps, so the cause lies in the global-route stage, not in the margin;
+the margin is unset again (AOE_GRT_HOLD_MARGIN, flow/hooks/pre_global_route.tcl) and release 1.0 is not declared.
+The top's global route repeats byte for byte on one machine at pinned threads (rel-4's, run twice); rel-2 and
+rel-3 wrote different ones on two machines, for a cause not found, and `make signoff` now records the processor.
+rel-2's in-session ECO reading of -1022.3 ps was not reproduced (runs/closure.rst, rel-4).
+runs/aoe_top_rel4_final.png and runs/rel4_excerpt.txt are rel-4's top after its ECO and excerpts of its records;
+runs/closure.rst, rel-4 and rel-5, gives the figures and the traces.
+`make LEVEL-report-sync` and `make LEVEL-report-slew` (flow/reports) write the synchronizer and slew tables from
+any stage's database.
+Earlier, on that schedule, the top's route took 1 h 46 min from rel-1's global route (top-16, 29 min less than rel-1's at
 rel-1's speed) and signed off (SIGNOFF PASS, setup +8.173 ps, hold +4.316 ps, every own check passing), and the
 partition's took 1 h 06 min at ten threads (slice-7, about 25 min less) and signed off (SIGNOFF PASS, setup
 +6.035 ps, hold +4.826 ps).
@@ -107,7 +111,7 @@ The RTL is frozen at commit **f1b728f** (below); later commits changed the flow,
 | Four-state reset run | no control output unknown after reset | passed: 0 of 1,801 samples of 9 control outputs unknown | make check-x-reset, top-15 | d8c79cb |
 | SLVT share | at most 28% of cells | 10.4% flat on the final netlists | make check-slvt, top-15 with slice-6 | d8c79cb |
 | Scan shift on the routed top | all 32 chains | passed, 32 chains of 1,071 to 1,072 flops | make check-scan-shift, top-15 with slice-6 | d8c79cb |
-| make signoff from a clean checkout | about 5 h | rel-2 with AOE_ROUTE_SCHEDULE=short (the default at e471d27): 5 h 32 min in one piece, SIGNOFF PASS at aoe_slice and SIGNOFF FAIL at aoe_top (clock slew 79.1 ps against 60, 38 pins over the slew limit); 8 h 13 min, in two pieces, ending in SIGNOFF PASS at both levels under --release with every own check passing (rel-1); rel-0 stopped by a machine restart at 1 h 49 min; with AOE_ROUTE_SCHEDULE=short about 7 h 19 min at rel-1's speed and 5 h 56 min at top-16's, from its routes (signoff/pending) | rel-0, rel-1, top-16, slice-7, rel-2 | d1f01d3, 2d9dbd9, 6f860c5, 060351c, e471d27 |
+| make signoff from a clean checkout | about 5 h | rel-4 (a566f9c, make release): 2 h 41 min in one piece on this machine, SIGNOFF PASS at aoe_slice and SIGNOFF FAIL at aoe_top on hold (-1.891 ps); rel-5 (c44ce6b) about 3 h; rel-2 5 h 32 min on an earlier machine; rel-1 8 h 13 min in two pieces | rel-4, rel-5, rel-2, rel-1 | a566f9c, c44ce6b, e471d27, 2d9dbd9 |
 
 Open items stand in signoff/pending with their figures.
 
