@@ -42,7 +42,7 @@ signed the design off in one piece and release 1.0 is not declared (signoff/pend
 
 Still open, in signoff/pending: hold at the top on the link_wr_data inputs (aoe_top:slack).
 `make release` now runs in one piece on this machine: rel-4 (commit a566f9c, started 17:57:09 UTC on
-2026-12-22) took 2 h 41 min and rel-5 (c44ce6b) about 3 h, against 5 h 32 min for rel-2 on an earlier machine of
+2026-12-22) took 2 h 41 min and rel-5 (c44ce6b) 3 h 06 min, against 5 h 32 min for rel-2 on an earlier machine of
 the same kind and 8 h 13 min for rel-1 in two pieces, so the run-time item (aoe_run_time) is closed on this
 machine's figures.
 rel-4 is the flow at this commit, apart from records and reports: the short router schedule, the synchronizer
@@ -60,7 +60,8 @@ corner on two of 23,352 endpoints, link_wr_data[418] and [392] into u_ingress.be
 fast, SLVT 10.4%, utilization 68.3%).
 rel-5 raised the hold margin of the top's global-route repair to 20 ps: the partition and the top's tree came out
 byte for byte rel-4's, the repair added 4,188 hold buffers, and the top's sign-off failed slack on the same
-inputs, -6.485 ps on link_wr_data[430] (its verdict had not been written when these records were).
+inputs, -6.485 ps on link_wr_data[430], and its record check on the cell area the hold buffers added (8,960.4 um2
+against 8,748.9 recorded): SIGNOFF FAIL, 28 passed, setup +11.982 ps; the run took 3 h 06 min in one piece.
 On rel-5's global-route database that path has no hold buffer at all and reads -0.2 ps at the fast corner alone,
 although the repair's own table ended at +20.0 ps, so the cause lies in the global-route stage, not in the margin;
 the margin is unset again (AOE_GRT_HOLD_MARGIN, flow/hooks/pre_global_route.tcl) and release 1.0 is not declared.
@@ -111,7 +112,7 @@ The RTL is frozen at commit **f1b728f** (below); later commits changed the flow,
 | Four-state reset run | no control output unknown after reset | passed: 0 of 1,801 samples of 9 control outputs unknown | make check-x-reset, top-15 | d8c79cb |
 | SLVT share | at most 28% of cells | 10.4% flat on the final netlists | make check-slvt, top-15 with slice-6 | d8c79cb |
 | Scan shift on the routed top | all 32 chains | passed, 32 chains of 1,071 to 1,072 flops | make check-scan-shift, top-15 with slice-6 | d8c79cb |
-| make signoff from a clean checkout | about 5 h | rel-4 (a566f9c, make release): 2 h 41 min in one piece on this machine, SIGNOFF PASS at aoe_slice and SIGNOFF FAIL at aoe_top on hold (-1.891 ps); rel-5 (c44ce6b) about 3 h; rel-2 5 h 32 min on an earlier machine; rel-1 8 h 13 min in two pieces | rel-4, rel-5, rel-2, rel-1 | a566f9c, c44ce6b, e471d27, 2d9dbd9 |
+| make signoff from a clean checkout | about 5 h | rel-4 (a566f9c, make release): 2 h 41 min in one piece on this machine, SIGNOFF PASS at aoe_slice and SIGNOFF FAIL at aoe_top on hold (-1.891 ps); rel-5 (c44ce6b) 3 h 06 min; rel-2 5 h 32 min on an earlier machine; rel-1 8 h 13 min in two pieces | rel-4, rel-5, rel-2, rel-1 | a566f9c, c44ce6b, e471d27, 2d9dbd9 |
 
 Open items stand in signoff/pending with their figures.
 
