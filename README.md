@@ -68,7 +68,8 @@ the margin is unset again (AOE_GRT_HOLD_MARGIN, flow/hooks/pre_global_route.tcl)
 The top's global route repeats byte for byte on one machine at pinned threads (rel-4's, run twice); rel-2 and
 rel-3 wrote different ones on two machines, for a cause not found, and `make signoff` now records the processor.
 rel-2's in-session ECO reading of -1022.3 ps was not reproduced (runs/closure.rst, rel-4).
-runs/aoe_top_rel4_final.png and runs/rel4_excerpt.txt are rel-4's top after its ECO and excerpts of its records;
+runs/aoe_top_rel4_final.png and runs/rel4_excerpt.txt are rel-4's top after its ECO and excerpts of its records,
+runs/aoe_top_rel5_final.png and runs/rel5_excerpt.txt rel-5's;
 runs/closure.rst, rel-4 and rel-5, gives the figures and the traces.
 `make LEVEL-report-sync` and `make LEVEL-report-slew` (flow/reports) write the synchronizer and slew tables from
 any stage's database.

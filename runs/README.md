@@ -40,4 +40,4 @@ One row for each run that decided something. Timing at placement is with ideal c
 | rel-4 | both | a566f9c (fanout bound 32 at the top, short schedule, synchronizer hook), `make release` from a clean clone on a new machine | both levels to GDS, the top's ECO, sign-off of both under --release and the own checks, in one piece (2 h 41 min); partition SIGNOFF PASS (29 passed), top SIGNOFF FAIL (29 passed; slack failed) | partition +6.035, top +17.222 at sign-off | | partition +4.826, top -1.891 at sign-off (fast, 2 endpoints: link_wr_data[418] and [392]) | none | partition 0 router violations (slice-7's databases byte for byte); top 0 (23,191, 6,512, 293, 18, 1, 1, 0) | top clocks and electrical passed (synchronizer clock pins 12.8 to 21.0 ps typical after routing; no standard-cell pin over 213.3 ps at the fast corner); global route repeated byte for byte from the same tree database; every own check passes | closure.rst (rel-4) |
 | rel-5 | both | c44ce6b (rel-4's flow, hold margin 20 ps at the top's global route), `make release` from a clean clone on rel-4's machine | both levels to GDS, the top's ECO, sign-off of both under --release and the own checks, in one piece (3 h 06 min); partition SIGNOFF PASS (29 passed); top SIGNOFF FAIL (28 passed; slack and record failed: cell area 8,960.4 against 8,748.9 um2 recorded) | top +11.982 at sign-off | | top -6.485 at sign-off (fast, slow and typical too: link_wr_data[430]) | none | top 0 (24,648, 7,000, 358, 44, 4, 4, 0) | partition databases and the top's tree byte for byte rel-4's; 4,188 hold buffers at global route, none on the failing input | closure.rst (rel-5) |
 
-Pictures: aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree), aoe_top_cts.png (top-9 after the tree, which replaced the picture of top-6), aoe_slice_final.png (slice-5, routed) and aoe_top_final.png (top-15, routed clean, after its ECO), aoe_slice6_final.png (slice-6, routed clean, signed off) aoe_slice_rel1_final.png (the partition of the clean-checkout run rel-1, routed clean and signed off under --release; `make aoe_slice-images` on its 6_final.odb, reduced to 256 colours with ImageMagick's convert) and aoe_top_rel1_final.png (the top of rel-1 after its ECO, signed off under --release; flow/hooks/images.tcl on its 6_final.odb, halved and reduced to 256 colours with convert); aoe_top_top16_final.png and aoe_slice7_final.png (top-16 after its ECO and slice-7, both routed on the short schedule and signed off; flow/hooks/images.tcl on their 6_final.odb, the top's halved, both reduced to 256 colours with convert). aoe_top_rel4_final.png and rel4_excerpt.txt: rel-4's top after its ECO (not signed off: hold -1.9 ps at the fast corner) and excerpts of that run's summary, ECO readings and reports, made the same way. aoe_top_rel3_final.png: rel-3's top after its ECO, not signed off (its sign-off stopped before a verdict; rel-2's top, the same run, failed clocks and electrical), flow/hooks/images.tcl on its 6_final.odb, halved and reduced to 256 colours with convert; rel3_excerpt.txt holds that run's summary.
+Pictures: aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree), aoe_top_cts.png (top-9 after the tree, which replaced the picture of top-6), aoe_slice_final.png (slice-5, routed) and aoe_top_final.png (top-15, routed clean, after its ECO), aoe_slice6_final.png (slice-6, routed clean, signed off) aoe_slice_rel1_final.png (the partition of the clean-checkout run rel-1, routed clean and signed off under --release; `make aoe_slice-images` on its 6_final.odb, reduced to 256 colours with ImageMagick's convert) and aoe_top_rel1_final.png (the top of rel-1 after its ECO, signed off under --release; flow/hooks/images.tcl on its 6_final.odb, halved and reduced to 256 colours with convert); aoe_top_top16_final.png and aoe_slice7_final.png (top-16 after its ECO and slice-7, both routed on the short schedule and signed off; flow/hooks/images.tcl on their 6_final.odb, the top's halved, both reduced to 256 colours with convert). aoe_top_rel5_final.png and rel5_excerpt.txt: rel-5's top after its ECO (not signed off: hold -6.485 ps) and excerpts of its summary, sign-off failures, hold repair, ECO readings and the failing input's path at global route, made the same way. aoe_top_rel4_final.png and rel4_excerpt.txt: rel-4's top after its ECO (not signed off: hold -1.9 ps at the fast corner) and excerpts of that run's summary, ECO readings and reports, made the same way. aoe_top_rel3_final.png: rel-3's top after its ECO, not signed off (its sign-off stopped before a verdict; rel-2's top, the same run, failed clocks and electrical), flow/hooks/images.tcl on its 6_final.odb, halved and reduced to 256 colours with convert; rel3_excerpt.txt holds that run's summary.
