@@ -44,6 +44,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(AOE_ROOT)/flow/hooks/cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# delay cells, smallest first, that the input paths' hold step at global route (flow/hooks/port_hold.tcl)
+# and the ECO's hold move (flow/eco/eco_vt.tcl) insert before an endpoint; R is the slowest flavour
+export AOE_PORT_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export AOE_ECO_HOLD_CELLS = $(AOE_PORT_HOLD_CELLS)
 export SETUP_SLACK_MARGIN = 0
 
 # final report

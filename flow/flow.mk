@@ -169,10 +169,11 @@ aoe_slice-grid-estimate: aoe_slice-inputs
 
 # reports on one stage's database (AOE_REPORT_STAGE), one OpenROAD session a corner (flow/reports):
 # LEVEL-report-sync lists every synchronizer stage's clock pin with its leaf buffer, LEVEL-report-slew
-# every pin over 256 ps or its Liberty limit with its net, fanout and driver
+# every pin over 256 ps or its Liberty limit with its net, fanout and driver, LEVEL-report-ports the ten
+# worst hold slacks of each input-port group
 AOE_REPORT_STAGE ?= 5_1_grt
 AOE_REPORT_CORNERS ?= slow typical fast
-$(foreach level,$(AOE_LEVELS),$(foreach report,sync slew,$(level)-report-$(report))): %: | macros
+$(foreach level,$(AOE_LEVELS),$(foreach report,sync slew ports,$(level)-report-$(report))): %: | macros
 	$(foreach corner,$(AOE_REPORT_CORNERS),$(call aoe_orfs,$(firstword $(subst -report-, ,$*))) run \
 	RUN_SCRIPT=$(AOE_ROOT)/flow/reports/$(lastword $(subst -report-, ,$*)).tcl \
 	RUN_LOG_NAME_STEM=report_$(lastword $(subst -report-, ,$*))_$(AOE_REPORT_STAGE)_$(corner) \

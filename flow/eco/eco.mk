@@ -22,7 +22,8 @@ aoe_eco_orfs = $(call aoe_orfs,$(1)) \
 # routes the nets that changed (5_5_eco_route), runs ORFS's finish, reads the result's timing
 # (6_eco_timing) and writes its GDS, all in build/LEVEL/$(AOE_ECO_DIR); it needs flow.mk's
 # variables, and a margin on make's command line (HOLD_SLACK_MARGIN=12) reaches the repair.
-# AOE_ECO_MODE=vt swaps cells between R, L and SL in place of the repair and the route (5_4_eco_vt).
+# AOE_ECO_MODE=vt swaps cells between R, L and SL in place of the repair (5_4_eco_vt); hold misses
+# left after the swaps get delay cells (AOE_ECO_HOLD_CELLS), whose nets 5_5_eco_route routes.
 define aoe_eco_rules
 $(1)-eco:
 	@test -f $(AOE_BUILD)/$(1)/$(AOE_ECO_SOURCE).odb || { echo "$(AOE_BUILD)/$(1)/$(AOE_ECO_SOURCE).odb is missing"; exit 1; }
@@ -32,6 +33,9 @@ ifeq ($(AOE_ECO_MODE),vt)
 		AOE_ECO_SOURCE=$(AOE_BUILD)/$(1)/$(AOE_ECO_SOURCE).odb AOE_ECO_SPEF=$(AOE_BUILD)/$(1)/6_final.spef \
 		SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
 		AOE_ECO_BLOCK_MASTERS='$(AOE_ECO_BLOCK_MASTERS)' AOE_ECO_BLOCK_MARGIN=$(AOE_ECO_BLOCK_MARGIN)
+	if test -f $(AOE_BUILD)/$(1)/$(AOE_ECO_DIR)/5_4_eco.odb; then \
+		$$(call aoe_eco_orfs,$(1)) run RUN_SCRIPT=$(AOE_ROOT)/flow/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route; \
+	fi
 else
 	$$(call aoe_eco_orfs,$(1)) run RUN_SCRIPT=$(AOE_ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		AOE_ECO_SOURCE=$(AOE_BUILD)/$(1)/$(AOE_ECO_SOURCE).odb AOE_ECO_SPEF=$(AOE_BUILD)/$(1)/6_final.spef

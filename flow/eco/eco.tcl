@@ -27,18 +27,8 @@ log_cmd read_sdc $::env(AOE_SDC)
 set_propagated_clock [all_clocks]
 aoe_eco_timing before
 
-# state before the edits; each net's wire checksum stays on the net for the route's comparison
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [aoe_eco_cell $inst]
-}
-set terms [dict create]
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    dict set terms [$net getName] [aoe_eco_terms $net]
-    odb::dbStringProperty_create $net aoe_eco_wire [zlib crc32 [aoe_eco_shapes $net]]
-  }
-}
+# state before the edits
+set snapshot [aoe_eco_snapshot $block]
 
 # repair
 log_cmd global_route -start_incremental
@@ -63,60 +53,8 @@ if { [llength $delay_cells] > 0 } {
   set_dont_use $delay_cells
 }
 
-# only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
-       && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-log_cmd detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets routed again: new nets, nets whose pins changed, the nets of new, moved or resized cells,
-# and nets that lost their wire: on slice-5 the hold repair left one net with its pins as before
-# but no wire.
-set dirty [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $cells $name] && [dict get $cells $name] eq [aoe_eco_cell $inst] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set dirty [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$net isSpecial] } {
-    continue
-  }
-  if { ![dict exists $terms $name] || [dict get $terms $name] ne [aoe_eco_terms $net]
-       || ([$net getWire] eq "NULL" && [$net getTermCount] > 1) } {
-    dict set dirty $name $net
-  }
-}
-dict for {name net} $dirty {
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-log_cmd global_route -end_incremental
-dict for {name net} $dirty {
-  if { [$net getTermCount] > 1 && [llength [$net getGuides]] == 0 } {
-    utl::error FLW 963 "net $name has no global route after the ECO"
-  }
-}
-puts "eco: [dict size $dirty] nets to route again"
+# new and resized cells legalized, their nets routed globally
+aoe_eco_settle $block $snapshot
 
 # repaired database, for the route
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -158,3 +158,79 @@ proc aoe_eco_check_layout { block layout } {
   }
   puts "eco check: $swapped instances swapped, every place, footprint, pin and wire as before"
 }
+
+# State before an ECO's edits: {cells terms}, each instance's master, place and orientation and each
+# net's pins; each net's wire checksum stays on the net (aoe_eco_wire) for the route's comparison.
+proc aoe_eco_snapshot { block } {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [aoe_eco_cell $inst]
+  }
+  set terms [dict create]
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      dict set terms [$net getName] [aoe_eco_terms $net]
+      odb::dbStringProperty_create $net aoe_eco_wire [zlib crc32 [aoe_eco_shapes $net]]
+    }
+  }
+  return [list $cells $terms]
+}
+
+# After the edits, inside global_route -start_incremental: legalizes the new and resized cells with
+# every other cell locked, takes the wire off each net that must be routed again and routes them
+# globally. Nets routed again: new nets, nets whose pins changed, the nets of new, moved or resized
+# cells, and nets that lost their wire (on slice-5 the hold repair left one net with its pins as
+# before but no wire). Returns their number; stops with FLW-0963 on one without a global route.
+proc aoe_eco_settle { block snapshot } {
+  lassign $snapshot cells terms
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+         && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set dirty [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $cells $name] && [dict get $cells $name] eq [aoe_eco_cell $inst] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set dirty [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$net isSpecial] } {
+      continue
+    }
+    if { ![dict exists $terms $name] || [dict get $terms $name] ne [aoe_eco_terms $net]
+         || ([$net getWire] eq "NULL" && [$net getTermCount] > 1) } {
+      dict set dirty $name $net
+    }
+  }
+  dict for {name net} $dirty {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  log_cmd global_route -end_incremental
+  dict for {name net} $dirty {
+    if { [$net getTermCount] > 1 && [llength [$net getGuides]] == 0 } {
+      utl::error FLW 963 "net $name has no global route after the ECO"
+    }
+  }
+  puts "eco: [dict size $dirty] nets to route again"
+  return [dict size $dirty]
+}

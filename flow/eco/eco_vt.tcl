@@ -1,5 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(AOE_ROOT)/flow/eco/eco_util.tcl
+source $::env(AOE_ROOT)/flow/hooks/port_hold.tcl
+# a delay-cell database from an earlier run would be routed in place of this one
+file delete -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_4_eco.sdc
 
 # routed database with fill, timed on the level's own SPEF
 source_env_var_if_exists PLATFORM_TCL
@@ -201,6 +204,54 @@ aoe_eco_timing after
 puts "eco vt: [dict get $swaps max] cells made faster for setup, [dict get $swaps min] slower for hold"
 aoe_eco_check_layout $block $layout
 
-# the routed database for the flow's finish, which fills no further gaps
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# Hold misses that no swap mended, where the slowest flavour is already in place (rel-4 and rel-5:
+# link_wr_data inputs whose buffer was R), get a delay cell before their endpoint or on their own
+# branch, the smallest of AOE_ECO_HOLD_CELLS that reaches the margin with setup kept
+# (flow/hooks/port_hold.tcl). Input paths are counted as sign-off counts them, against the register
+# that a one-corner session picks. The cells go into the gaps that the fillers leave, every other cell
+# locked, and eco_route.tcl routes their nets; without a miss the swapped database goes on as it is.
+set hold_cells {}
+if { [info exists ::env(AOE_ECO_HOLD_CELLS)] } {
+  set hold_cells $::env(AOE_ECO_HOLD_CELLS)
+}
+set groups [aoe_port_hold_groups]
+set misses [aoe_port_hold_slacks $groups $hold_margin]
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+  set start [get_property $path_end startpoint]
+  set name [get_full_name [$path_end pin]]
+  if { [$start is_top_level_port] || [dict exists $misses $name] } {
+    continue
+  }
+  dict set misses $name [list [expr { [$path_end slack] * 1e12 }] all [get_full_name $start] \
+    [$path_end pin] "" [$path_end pin]]
+}
+puts "eco hold: [dict size $misses] endpoints below $hold_margin ps after the swaps"
+if { [dict size $misses] > 0 && [llength $hold_cells] > 0 } {
+  aoe_port_hold_table $groups "eco before delay cells"
+  set snapshot [aoe_eco_snapshot $block]
+  log_cmd remove_fillers
+  # a detailed placement with every cell locked readies the placer, which legalizes each inserted cell
+  foreach inst [$block getInsts] {
+    $inst setPlacementStatus LOCKED
+  }
+  log_cmd detailed_placement
+  foreach inst [$block getInsts] {
+    $inst setPlacementStatus [lindex [dict get [lindex $layout 0] [$inst getName]] 3]
+  }
+  log_cmd global_route -start_incremental
+  set lib_cells [get_lib_cells $hold_cells]
+  unset_dont_use $lib_cells
+  set inserted [aoe_port_hold_insert $groups $misses $hold_margin $setup_margin 10 $hold_cells aoe_eco_hold]
+  set_dont_use $lib_cells
+  aoe_eco_timing "after delay cells, new nets without parasitics"
+  aoe_port_hold_table $groups "eco after delay cells"
+  puts "eco hold: [llength $inserted] delay cells"
+  aoe_eco_settle $block $snapshot
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+} else {
+  # the routed database for the flow's finish, which fills no further gaps
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+}
