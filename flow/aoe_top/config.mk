@@ -53,10 +53,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(AOE_ROOT)/flow/hooks/pre_global_route.tcl
 export AOE_GRT_HOLD_MARGIN ?=
 export POST_GLOBAL_ROUTE_TCL = $(AOE_ROOT)/flow/hooks/global_route.tcl
 # input paths leave the global route at their own hold margin, counted as sign-off counts them, by
-# delay cells on their own branch (flow/hooks/port_hold.tcl): rel-4's and rel-5's link_wr_data paths
-# lost 6 to 12 ps from the global route to sign-off's extraction, so they get 25 ps where every other
-# endpoint keeps the repair's 10; a path whose setup slack takes no delay cell may stay below that,
-# and the stage stops if one is left below the floor
+# delay cells (flow/hooks/port_hold.tcl): rel-4's and rel-5's input paths lost up to 17.0 ps of hold
+# from the global route to the routed layout (runs/closure.rst, rel-6), so they get 25 ps where every
+# other endpoint keeps the repair's 10; a path whose setup slack takes no delay cell may stay below
+# that, and the stage stops if one is left below the floor
 export AOE_PORT_HOLD_GROUPS = link_* clk mem_* clk scan_in* clk ring_in_* ring_clk
 export AOE_PORT_HOLD_MARGIN = 25
 export AOE_PORT_HOLD_FLOOR = 15

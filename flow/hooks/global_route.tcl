@@ -9,10 +9,12 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
 
-# Input paths to their own hold margin, as sign-off counts them (flow/hooks/port_hold.tcl): rel-4 and
-# rel-5 left the global route with link_wr_data paths that the stage's repair held at its margin
-# against the tree stage's reference pin, 3 ps late at the fast corner by then, and that lost
-# another 6 to 12 ps to extraction; they missed hold at sign-off by 1.9 and 6.5 ps.
+# Input paths to their own hold margin, as sign-off counts them (flow/hooks/port_hold.tcl), after every
+# other step of the stage: on rel-5's global route the legalization and incremental route after the
+# tool's repair moved link_wr_data[430]'s input buffer by 0.3 um and cut the path's estimate by 21.7 ps,
+# to +3.1 ps, and no later step checked it; rel-4's link_wr_data[418] stood at +11.5 ps against the
+# tree stage's reference pin, +9.4 ps as sign-off counts, and lost 16.3 ps to the routed layout
+# (runs/closure.rst, rel-6).
 if { [info exists ::env(AOE_PORT_HOLD_MARGIN)] && $::env(AOE_PORT_HOLD_MARGIN) ne "" } {
   source $::env(AOE_ROOT)/flow/hooks/port_hold.tcl
   aoe_port_hold_repair $::env(AOE_PORT_HOLD_MARGIN) $::env(AOE_PORT_HOLD_FLOOR) \

@@ -11,9 +11,11 @@
 # on the same parasitics.
 #
 # The tool's hold repair (repair_timing -hold) keeps one margin on every endpoint (HOLD_SLACK_MARGIN,
-# 10 ps), against the session's reference pin. On rel-4's and rel-5's tops the input paths lost up to
-# 15 and 16 ps of hold from the global route to the routed layout's extraction (runs/closure.rst,
-# rel-6), more than that margin; aoe_port_hold_repair gives them a margin of their own, and only them.
+# 10 ps), against the session's reference pin, and the stage's last legalization and incremental route
+# follow it unchecked. On rel-4's and rel-5's tops the input paths lost up to 17.0 ps of hold from the
+# global route to the routed layout's extraction (runs/closure.rst, rel-6), more than that margin;
+# aoe_port_hold_repair runs after every other step of the stage and gives them a margin of their own,
+# and only them.
 #
 # AOE_PORT_HOLD_GROUPS: pairs of an input-port pattern and its clock.
 

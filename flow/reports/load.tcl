@@ -2,7 +2,7 @@
 # AOE_REPORT_CORNER (slow, typical or fast) and AOE_REPORT_STAGE (3_place, 4_cts, 5_1_grt, 6_final or
 # 6_final_pre_eco). Parasitics: placement estimates (at 4_cts with the tree's clock wires on M5), the
 # database's global routes at 5_1_grt, the flow's own extraction (the stage's .spef)
-# after routing. One corner a session, as sign-off times them.
+# after routing. One corner a session, parasitics before the SDC, as sign-off times them.
 set corner $::env(AOE_REPORT_CORNER)
 set stage $::env(AOE_REPORT_STAGE)
 set macro_libs [lsort [glob -nocomplain $::env(AOE_BUILD)/macros/lib/*.lib]]
@@ -27,9 +27,18 @@ if { [info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE)
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
-set ::clock_tree_built 1
-read_sdc $::env(AOE_SDC)
-set_propagated_clock [all_clocks]
+# The SDC after the parasitics where the layout has routes, as sign-off reads it: its port budgets count from
+# the register nearest the mean clock arrival, which the wires move (read before them on rel-6's global
+# route, the reference was picked 0.2 ps to 2 ps from the pick with them). The placement estimates need the
+# clocks first, for the clock wires' layer.
+proc aoe_report_read_sdc {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(AOE_SDC)
+  set_propagated_clock [all_clocks]
+}
+if { $stage in {3_place 4_cts} } {
+  aoe_report_read_sdc
+}
 switch -glob $stage {
   3_place {
     estimate_parasitics -placement
@@ -71,6 +80,9 @@ switch -glob $stage {
   default {
     utl::error FLW 933 "no parasitics for stage $stage"
   }
+}
+if { $stage ni {3_place 4_cts} } {
+  aoe_report_read_sdc
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
