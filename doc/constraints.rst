@@ -6,6 +6,11 @@ placed four times as u_slice0 to u_slice3, and the top aoe_top.
 Each mode of each level has one SDC file under flow/sdc.
 Times are in ps and capacitances in fF, the units of the ASAP7 libraries.
 
+At release 1.0 these files were read by every stage of run rel-6 (commit 0d8155a) and by sign-off at both levels
+in both modes, whose sdc, constrained and exceptions classes passed at both levels; the flat-timing check read
+them across the hierarchy.
+The port budgets from flat timing (below) were derived on top-10b and slice-5 and were not derived again.
+
 ================================ ========= ===== ============ ========================== ===========
 File                             Level     Mode  clk          ring_clk                   scan_en
 ================================ ========= ===== ============ ========================== ===========
@@ -71,6 +76,16 @@ Every budget counts from the mean clock arrival at the registers.
 Each file sources /opt/signoff/sdc.tcl and takes the clock and reference pin from at_mean_arrival, after the
 clocks, the case analysis, the drivers and the loads.
 A minimum delay of 0 applies to every input and output.
+
+Sign-off reads the SDC after its extraction, in one session a corner, so its reference register is the one
+nearest the mean at that corner on the extracted layout.
+The flow reads the SDC with the tree built and writes it out with the pin it picked, so every later stage of the
+flow times the ports against the register that was nearest the mean on the tree stage's placement estimates, in
+both corners at once: on the top's global route that register is clocked 2 to 4 ps after the one that sign-off's
+count would pick, which makes the flow's hold on every input path that much easier than sign-off's.
+The top's global route therefore counts its input paths with that offset measured and taken off
+(flow/hooks/port_hold.tcl, Floorplan chapter), and the report targets read the SDC after the parasitics, one
+corner a session, as sign-off does.
 
 Top level
 ~~~~~~~~~

@@ -79,7 +79,10 @@ Where a row needs a placed or routed database, its last column gives what that r
      - The spine is widened to 100 um with the merge macros in a single row of mirrored pairs,
        and the edge pins on M5 and M7 spread across the spine and both its channels. The die becomes about 310 x 165 um.
      - Floorplan check in CI, placement and routing runs of aoe_top (runs/placement.rst, runs/routing.rst).
-       The floorplan check's pin item passes on every top placement. The pins did crowd global routing at two places:
+       On rel-4's and rel-6's global placements (make aoe_top-check-floorplan, which CI does not run: it checks only
+       the top's settings) the pin item fails: 254 of the north edge's M5 pins stand within its 0.5 um reach of the
+       end of an M5 supply strap that stops at the core's edge, 0.42 um inside the die; both tops routed with no
+       router violation, and sign-off's drc and lvs passed on rel-4's. The pins did crowd global routing at two places:
        the link pins over the completion macros at the north edge (top-7) and the memory pins beside u_slice1 (top-8);
        with the completion pair 4.32 um below the edge and the memory pins 5 um short of the partitions,
        top-9 routed globally with no overflow.

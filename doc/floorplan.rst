@@ -7,6 +7,12 @@ Both levels share one flow setup, and each has its own outline, macro placement,
 all of which are derived below from the sizes in the Specification chapter (Floorplan and Power grid and IR drop).
 Coordinates are in um from the lower left corner of the die.
 
+At release 1.0 run rel-6 (commit 0d8155a) built both levels from these settings, and the floorplan check ran on its
+global placements: every item of the partition passed, and at the top every item but pins passed (254 M5 pins at
+the north edge within the check's 0.5 um of a supply strap's end; Design review, row 8).
+CI runs the partition's check and the top's settings check.
+The figures of the derivations below come from the runs that they name and were not measured again.
+
 Partition
 ---------
 
@@ -299,6 +305,14 @@ Clock tree              SKIP_CTS_REPAIR_TIMING = 1; repair in the hook with the 
                         allowed (AOE_HOLD_DELAY_CELLS), barred again for later repairs
 Timing                  CORNERS = slow fast, with the macros' typical view in both;
                         HOLD_SLACK_MARGIN = 10 ps
+Global route            at the top, after every other step of the stage, each path from a
+                        link_, mem_, scan_in or ring_in_ port to 25 ps of hold as sign-off
+                        counts it, by HB1xp67 to HB4xp67 (R) before the endpoint or on the
+                        port's branch, every other cell locked (flow/hooks/port_hold.tcl);
+                        the stage stops below 15 ps
+ECO                     threshold-voltage swaps for setup and hold on the routed top with
+                        its own extraction, then a delay cell for each hold miss left and
+                        an incremental route of its nets (flow/eco/eco_vt.tcl)
 Routing                 M2 to M6 (partition), M2 to M7 (top)
 Views                   one OpenROAD session a corner, from the SDC without driving cells
 ======================= ===================================================================

@@ -5,6 +5,10 @@ Sanukite-AOE is seen at six channels on clk, a register ring on ring_clk and the
 This chapter gives every port, field, register and ordering rule that a user or a testbench needs.
 Bit 0 is the least significant bit of every field.
 
+At release 1.0 sign-off's bench ran the testbench against this chapter on the RTL and on the final netlists of run
+rel-6 at both levels (commit 0d8155a); the ring and reset rules are run by the bench's ring, ring_reset and reset
+runs and the scan ports by the own scan-shift check on rel-6's netlists; nothing in this chapter was run on silicon.
+
 Clocks and resets
 -----------------
 
