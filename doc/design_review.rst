@@ -6,8 +6,9 @@ tried to break the plan by taking concrete cases through it step by step.
 Each fault they could demonstrate is listed here with the case that shows it, the change made to the plan,
 and where it is checked.
 Every +test= entry below runs in sign-off's bench at both levels and in its gate-level simulation of the
-synthesized and final netlists, and both passed on slice-5 and on top-10b.
-Where a row needs a placed or routed database, its last column gives what that run showed.
+synthesized and final netlists, and both passed on slice-5 and on top-10b and again at both levels in rel-6, the
+run of release 1.0 (``make release`` of commit 0d8155a).
+Where a row needs a placed or routed database, its last column gives what the last run that shows it showed.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +72,8 @@ Where a row needs a placed or routed database, its last column gives what that r
      - Before the first synthesis the partition is about 95 x 72 um, and its macros stand in four columns of two.
      - First synthesis (runs/synthesis.rst: 21,005 cells, outline 102.7 x 78.0 um), floorplan check in CI.
        slice-5 was routed at that outline with its macros in four columns of two and no router violation, and
-       make check-utilization reads 68.5% of the core (bound 70%)
+       make check-utilization reads 68.5% of the core (bound 70%); in rel-6 the partition routed with no router
+       violation and read 68.3%
    * - 8
      - A row of nine 8.36 um merge macros is 75 um wide, more than the 65 um spine,
        and the 1,615 pins on a long edge need about 89 um of M5 and M7.
@@ -101,7 +103,9 @@ Where a row needs a placed or routed database, its last column gives what that r
        604.5 ps and 94.5 ps on top-9 at global route, over the insertion bound by 9.5 ps.
        top-10b, with the macros' clock buffers one level up, gave 578.4 ps and 85.4 ps at global route. On its extracted
        layout sign-off's clocks check passed insertion and skew through the hierarchy, and make check-clock-flat read
-       563 ps and 99 ps at the slow corner and 357 ps and 66 ps at the fast corner
+       563 ps and 99 ps at the slow corner and 357 ps and 66 ps at the fast corner.
+       In rel-6 sign-off's clocks check passed and make check-clock-flat read 570 ps and 91 ps slow and 367 ps and
+       70 ps fast
    * - 10
      - The top came out of reset holding full header credits while the partitions were still in reset,
        and the first header was written into a slice input register that was being cleared.
@@ -145,13 +149,14 @@ Where a row needs a placed or routed database, its last column gives what that r
      - The limit is divided as 0.5% in a partition, which takes its supply over its M6 pins, and 2.5% at the top.
      - Signoff ir at both levels, with the activity of +test=workload: aoe_slice passed on slice-5 (within its 0.5%),
        and aoe_top passed on top-10b from the 108 feed points of each rail, VDD 2.44% (17.1 mV, at u_slice2) and
-       VSS 1.85% against 2.5%
+       VSS 1.85% against 2.5%; in rel-6 aoe_slice read VDD 0.37% and VSS 0.41%, and aoe_top VDD 2.44% and VSS 1.85%
    * - 17
      - The fakeregfile Verilog models in the kit have wrong ports and combine writes by OR, so simulations with them prove nothing.
      - minor
      - The project models the two-port masked macros itself, from the pins in the LEF and Liberty files.
      - Every bench run, on RTL and netlists: aoe_slice's gatesim passed all 24 runs on slice-5's netlists, after the bench's
-       reads of absent lines were fixed, and aoe_top's passed all 24 on top-10b's netlists (Sign-off runs record)
+       reads of absent lines were fixed, and aoe_top's passed all 24 on top-10b's netlists (Sign-off runs record);
+       both passed 24 of 24 again in rel-6
    * - 18
      - Unless the hash is a bijection of line bits 7:0 for every tag, two lines with equal tags can fall into one set.
      - minor
@@ -167,8 +172,8 @@ Where a row needs a placed or routed database, its last column gives what that r
      - minor
      - The path is built from LVT and SLVT cells.
      - Placed timing run (runs/placement.rst: the compare path ends 66 ps early in aoe_slice), +test=latency.
-       aoe_slice met setup at sign-off on slice-5 (+15.8 ps, extracted, 5% OCV), and sign-off's bench measures
-       7 cycles from header to memory request (bench_latency_cycles)
+       aoe_slice met setup at sign-off on slice-5 (+15.8 ps, extracted, 5% OCV) and in rel-6 (+6.035 ps), and
+       sign-off's bench measures 7 cycles from header to memory request (bench_latency_cycles)
    * - 21
      - The rule that a plain write merges into a pending line does not say what happens when the line is held by an atomic,
        a release, or an open write of a different stream or epoch.
@@ -232,4 +237,4 @@ Each was taken to a directed test, an assertion or a run on the design as it sta
        (Integration chapter).
      - Signoff ir at aoe_top, which takes a hardened block's power from the block's own run.
        On top-10b it drew each aoe_slice at its own 61.63 mW, within 361.38 mW on the workload, and passed with
-       VDD 2.44% and VSS 1.85%
+       VDD 2.44% and VSS 1.85%; in rel-6 at 61.74 mW within 361.86 mW, with the same drops

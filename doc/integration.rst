@@ -5,10 +5,11 @@ One Sanukite-AOE stands in front of the memory interface of each of the accelera
 The link layer connects on the north edge and the memory fabric on the south edge.
 The register ring and the scan ports are on the west edge, and clk and rst_n enter at the southwest corner.
 The rules below are the chip's share of the block's guarantees.
-Figures name their runs: slice-6 for the partition, and top-15 for the top built on slice-6's views.
-The top's slack figures are those of top-15's sign-off run after the ECO of make signoff, which adds setup
-margin at the partitions' pins.
-A figure that no later run has measured again keeps the name of its older run.
+Figures name their runs.
+Release 1.0 rests on rel-6, ``make release`` from a clean clone of commit 0d8155a, which built both levels (its
+partition byte for byte slice-7's); the top's slack figures are those of its sign-off after the ECO of make
+release, which adds setup margin at the partitions' pins.
+A figure that no later run has measured again keeps the name of its older run (top-15 and slice-6 before rel-6).
 
 Memory fabric
 -------------
@@ -100,18 +101,19 @@ ring_clk enters on the west edge beside the ring pins.
 In func the two clocks are asynchronous (1.0625 GHz and 200 MHz).
 In shift the chip drives both in phase from the 100 MHz scan clock of the tester.
 
-The chip's clock spine sees these insertions at the block's clock pins, measured on top-15's extracted layout
-with slice-6 in place, from each clock pin to the register and macro clock pins below it (make check-clock-flat):
+The chip's clock spine sees these insertions at the block's clock pins, measured on rel-6's extracted layout
+with its partition in place, from each clock pin to the register and macro clock pins below it (make
+check-clock-flat):
 
 ======== ======= ========= ============================ ======
 Clock    Corner  Sinks     Insertion, least to most     Skew
 ======== ======= ========= ============================ ======
-clk      slow    34,283    467 to 545 ps, mean 506 ps   78 ps
-clk      fast    34,283    290 to 346 ps, mean 314 ps   56 ps
+clk      slow    34,283    479 to 570 ps, mean 522 ps   91 ps
+clk      fast    34,283    297 to 367 ps, mean 329 ps   70 ps
 ======== ======= ========= ============================ ======
 
-The latest clk sinks are the write clocks of the lookup macros in u_slice0, and the earliest are registers of
-u_slice1's atomic unit.
+The latest clk sinks are the write clocks of the lookup macros in u_slice0, and the earliest are the write clocks of
+the merge macros in the spine (top-15: 467 to 545 ps and 78 ps slow).
 The whole ring_clk tree (106 sinks) was last measured on top-10b, at 112 to 149 ps (mean 116 ps) at the slow
 corner, with OpenSTA on the top's netlist and SPEF.
 
@@ -129,6 +131,8 @@ ring_clk typical 95               79.1 ps      81.0 ps          1.9 ps
 ring_clk fast    95               64.0 ps      66.0 ps          2.0 ps
 ======== ======= ================ ============ ================ =====================
 
+On rel-6 sign-off put clk's mean at 487.1, 368.0 and 300.7 ps and ring_clk's at 114.1, 84.4 and 68.7 ps (slow,
+typical, fast), with the port registers at most 14.9 ps from the mean; the table is top-15's.
 The port budgets count from the mean, so a chip register at the other end of a channel that is clocked at
 another insertion moves the budget by the difference.
 The clk port registers stay within the 47.05 ps that sign-off allows them from the mean in func, and the worst
@@ -221,10 +225,10 @@ Level             Power, workload  Macros                               IR     D
 ================= ================ ==================================== ====== ==================================
 aoe_slice, each   61.7 mW          8 fakeregfile_32x46 at 7.0 mW        0.5%   VDD 0.37% (2.6 mV), VSS 0.41%
                                                                                (2.9 mV), both at a lookup macro,
-                                                                               slice-6
+                                                                               slice-6 and rel-6
 aoe_top, in all   361.9 mW         11 fakeregfile_128x64 at 8.9 mW,     2.5%   VDD 2.44% (17.1 mV, at u_slice2),
                                    besides the partitions' 32                  VSS 1.85% (13.0 mV, at u_slice0),
-                                                                               top-15
+                                                                               top-15; rel-6 the same to 0.1 mV
 ================= ================ ==================================== ====== ==================================
 
 The workload is the bench's test=workload.
@@ -244,8 +248,8 @@ Basis of the figures
 
 * The fakeregfile macros have a single typical timing view, which every corner uses with a 10% derate, so every
   figure through a macro is an estimate, such as the setup of the merge read data into the partitions.
-* The top's figures rest on slice-6's views of the partition, written one corner a session from its final
-  database.
+* The top's figures rest on rel-6's views of the partition (slice-7's database), written one corner a session
+  from its final database.
 * LVS is traced to the cells' pins, because ASAP7 has no LVS deck, and drc ran on 36 of 88 windows of the
   partition and 119 of 594 of the top.
 * Power and drop rest on the bench's workload and on the fixed macro powers, not on a chip workload.
@@ -253,30 +257,31 @@ Basis of the figures
 Open items
 ----------
 
-The partition is signed off on slice-6 (SIGNOFF PASS), and the top on top-15 after its ECO (SIGNOFF PASS, 29
-checks passed; setup +5.3 ps at the slow corner and hold +4.3 ps at the fast corner, in func and shift).
-The clean-checkout run rel-1 rebuilt both with the same figures and signed them off under ``--release``.
-Flat timing through the hierarchy meets (setup +6.3 ps, hold +4.3 ps, make check-flat-timing).
-signoff/pending holds the remaining items with their figures.
+Release 1.0 is signed off on rel-6: the partition in SIGNOFF PASS under ``--release`` (29 passed; setup +6.035 ps,
+hold +4.826 ps), and the top under ``--release`` on rel-6's databases once the stale pending row was removed
+(setup +14.248 ps at the slow corner and hold +5.011 ps at the fast corner, in func and shift).
+Flat timing through the hierarchy meets (setup +5 ps, hold +2 ps, make check-flat-timing).
+signoff/pending is empty; the README's Release 1.0 section lists what 1.0 does not cover.
 
 ============= ==================================================================================================
 Item          State
 ============= ==================================================================================================
-run time      make release from a clean checkout ran in one piece in 2 h 41 min on the machine of rel-4 and
-              rel-5 (runs/closure.rst, rel-4), against 5 h 32 min for rel-2 on an earlier machine
-top hold      rel-4 and rel-5 missed hold at the fast corner on the link_wr_data inputs into
-              u_ingress.beat_data (-1.891 ps and -6.485 ps), so release 1.0 is not declared (runs/closure.rst,
-              rel-5; signoff/pending, aoe_top:slack)
-ECO           the ECO stage's repair mode (buffers and an incremental route), which make signoff does not use,
+input hold    the top's input paths leave its global route at 25 ps of hold as sign-off counts it, a margin
+              taken from two runs' losses to the routed layout (worst 17.0 ps); on rel-6 the worst stood at
+              13.74 ps at the fast corner on the routed top (runs/closure.rst, rel-6)
+ECO           the ECO stage's repair mode (buffers and an incremental route), which make release does not use,
               has no sign-off run; its router check shows up to 5 more M4 end-of-line and corner-spacing markers
               per 20 um window than slice-5, its held-wire comparison has no committed bad-input case, and on
               top-13 it stopped in its incremental global route (GRT-0116); the threshold-voltage mode's hold pass
-              tests setup against its 5 ps margin only, not against the 50 ps kept at the partitions' pins
+              and its delay cells test setup against its 5 ps margin only, not against the 50 ps kept at the
+              partitions' pins, and its own session reads setup far below the extracted layout (rel-6: -1,151.2
+              ps against -19.8 ps), for a cause not found
 ============= ==================================================================================================
 
 Sign-off times each partition by its Liberty view, which holds none of the partition's own derates (Timing
 models), so the top's ECO keeps 50 ps more setup margin on paths into and out of the partitions; flat timing, which
-times them through the partition's netlist with those derates, missed by 35.4 ps on top-15 before that margin.
+times them through the partition's netlist with those derates, missed by 35.4 ps on top-15 before that margin,
+and met by 5 ps on rel-6 after it.
 
 The items that failed on top-10b pass on top-15: routing (302 router violations then, none now), drc and lvs,
 the slew limit, the clock slew at u_ring_reset_sync.stage1 (96.8 ps then) and the comparison of the partitions'
@@ -316,11 +321,11 @@ CORNER is slow, typical or fast, and MODE is func or shift.
 The GDS of the top has the partitions and the cells merged in.
 Both levels' GDS hold the fakeregfile macros as empty cells, since the macro set has no layout.
 
-The latest views are those of top-15 after its last ECO and slice-6, written from checkout d8c79cb (documents
-changed in the work tree, flow files as committed).
+The views of release 1.0 are those of rel-6, written by ``make handoff`` in rel-6's build folder from its final
+databases (the top after its ECO, the database that sign-off passed), in rel-6's checkout at commit 3023795, whose
+flow files are the candidate 0d8155a's; the manifests name the run as "rel-6 (make release of 0d8155a)".
 All 12 views of each level were written and none failed.
-The partition's abstract and models are copies of slice-6's views step, and the top's models rest on them.
-The views were written again after the top's last ECO, from the database that sign-off passed.
+The partition's abstract and models are copies of rel-6's views step, and the top's models rest on them.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -376,8 +381,8 @@ write_sdc then writes every port delay with its clock and reference pin, and the
 The slow and fast corners are loaded together, so the reference pin is the register nearest the mean arrival at
 both.
 Sign-off reads each corner in a session of its own and can pick another register.
-The manifest gives the chosen pin's distance from each corner's mean, at most 0.3 ps on top-15 and 0.4 ps on
-slice-6.
+The manifest gives the chosen pin's distance from each corner's mean, at most 0.1 ps at the top and 0.3 ps at the
+partition on rel-6 (top-15: 0.3 ps, slice-6: 0.4 ps).
 write_sdc keeps four decimals, so 941 ps reads as 940.9999.
 
 The SDC follows flow/sdc in the checkout.
@@ -429,20 +434,21 @@ model was written moves a slack by 11.8 to 27.1 ps.
 The check also prints the comparison with the partition's derates, which gives the figures of the first estimate
 above.
 
-On top-15 with slice-6 the three checks passed, and on rel-1's databases (its checkout, 2d9dbd9) again with the
-same figures, ``make handoff handoff-check`` taking 12 min 55 s:
+On rel-6's databases the three checks passed (``make handoff handoff-check``, about 7 min beside the top's sign-off):
 
 =============== ==================================================================================================
 Check           Result
 =============== ==================================================================================================
-handoff-link    58,647 instances (4 aoe_slice, 11 fakeregfile_128x64) linked with no warning in OpenSTA and in
+handoff-link    59,768 instances (4 aoe_slice, 11 fakeregfile_128x64) linked with no warning in OpenSTA and in
                 OpenROAD; 640 signal pins in aoe_slice.lef and 3,316 in aoe_top.lef, the same in each level's
                 three models
 handoff-sdc     aoe_slice 1,277 port delays in func and 1,278 in shift, aoe_top 6,623 and 6,624, no warning
-handoff-liberty 726 port-to-register slacks at each corner, largest difference 0.000 ps
+handoff-liberty 726 port-to-register slacks at each corner, largest difference 0.000 ps; the partition's own derates
+                would take up to 26.2 ps of setup and 19.4 ps of hold more at the slow corner
 =============== ==================================================================================================
 
-``make test-handoff`` runs tests/cases/handoff_bad/run.sh.
+On top-15 with slice-6, and on rel-1's databases, the same checks had passed with 58,647 instances at the top.
+``make test-handoff`` ran at commit 3023795 (11 cases, none wrong); it runs tests/cases/handoff_bad/run.sh.
 It builds a hand-off of the toy design of the scan check with the scripts above and feeds the checks one changed
 view at a time: the partition's abstract missing or from another design, the partition's model under another cell
 name, the top's abstract from another design, an SDC that names a missing port, one that still calls

@@ -93,6 +93,9 @@ inverted.
        The Interface chapter leaves both free and the lookup model treats the choice as free, so no check is written
        against them.
 
+rel-6's draw at the partition (27 of 30 caught, 4 more proved equivalent, and 15 of 20 in control logic) left
+survivors 25, 30, 31, 91, 96, 102, 103 and 108, each under a row of the table above; survivor 6 is not among them,
+and the top's draw (30 of 30, 19 of 20) left 102.
 The partition's draw on slice-6 and in rel-1 (26 of 30, and 15 of 20 in control logic) left nine survivors, each
 under a row of the table: 25 and 31 (the turn among the atomic entries), 30 (the clock of release queue entry 10),
 96 (the issue index), 102 and 103 (the header's priority), 91 and 108 (close select and merge count of line 3, the
@@ -164,6 +167,6 @@ It starts memories, uninitialized variables and associative arrays' defaults fro
 so the bench reads an absent memory line only after testing that it exists (a conditional expression would insert
 the line with its random default), and the ring master ignores ring_out until the power-on reset has reached the
 ring node.
-The check passed on the synthesized and final netlists of the partition (slice-5, slice-6, and rel-1 under
-``--release``) and of the top (top-10b and top-15), where the runs record shows it with 24 of 24 items on
+The check passed on the synthesized and final netlists of the partition (slice-5, slice-6, rel-1 and rel-6 under
+``--release``) and of the top (top-10b, top-15 and rel-6), where the runs record shows it with 24 of 24 items on
 slice-5, rel-1 and top-10b and top-15's run passed every check (Sign-off runs record).
