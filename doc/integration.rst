@@ -261,7 +261,8 @@ Release 1.0 is signed off on rel-6: the partition in SIGNOFF PASS under ``--rele
 hold +4.826 ps), and the top under ``--release`` on rel-6's databases once the stale pending row was removed
 (setup +14.248 ps at the slow corner and hold +5.011 ps at the fast corner, in func and shift).
 Flat timing through the hierarchy meets (setup +5 ps, hold +2 ps, make check-flat-timing).
-signoff/pending is empty; the README's Release 1.0 section lists what 1.0 does not cover.
+signoff/pending holds no sign-off row, only one of the project's own floorplan check (its pin item at the top);
+the README's Release 1.0 section lists it with everything else that 1.0 does not cover.
 
 ============= ==================================================================================================
 Item          State

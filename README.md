@@ -19,7 +19,9 @@ one piece in 2 h 45 min on 2026-12-23 and built both levels from the committed f
   only on a pending row that nothing failed under; with the row removed (commit 3023795) the same command on rel-6's
   databases, in its build folder, ended in SIGNOFF PASS (30 passed; setup +14.248 ps, hold +5.011 ps, 361.86 mW).
 * Every own check passed on rel-6's databases, and `make handoff handoff-check` on them ended in `PASS handoff-check: 3 of 3 checks passed` (all 12 views of each level written).
-* signoff/pending is empty; what 1.0 does not cover is listed under [Release 1.0](#release-10).
+* signoff/pending holds no sign-off row; it holds one row of the project's own floorplan check (its pin item fails at
+  the top), added after the sign-off of record, which ran with the list empty. That row and everything else that 1.0
+  does not cover are listed under [Release 1.0](#release-10).
 
 Release 1.0 is the commit that carries this README.
 Its design, flow and constraints are those of 0d8155a, which rel-6 built; the commits after it change records,
@@ -100,7 +102,9 @@ Known limitations of 1.0, each with its figure:
   routed top stood at 13.74 ps at the fast corner.
 * The floorplan check's pin item fails on the top's global placement: 254 M5 pins on the north edge stand within
   its 0.5 um reach of the end of an M5 supply strap that stops at the core's edge (rel-4 and rel-6); CI runs only
-  the top's settings check, and both tops routed with no violation and passed sign-off's drc and lvs.
+  the top's settings check, and both tops routed with no router violation (sign-off's drc and lvs passed on rel-4
+  and rel-6). It stands in signoff/pending as the project's own row check-floorplan:pins; no `--release` run has
+  been made with that row in the list.
 * The top's own logic is 43,290 cells at synthesis against the 17,000 first planned (doc/specification.rst, Size of
   the top), within the size check.
 * The partition's mutation draw left survivors 25, 30, 31, 91, 96, 102, 103 and 108 (27 of 30 caught, 15 of 20 in
