@@ -26,6 +26,7 @@ module aoe_ingress (
   output logic [3:0][6:0]   hdr_slot,
   output logic [3:0][6:0]   hdr_cpl,
   output logic [3:0][1:0]   hdr_epoch,
+  output logic [3:0]        hdr_drained,
   output logic [3:0]        hdr_cmp_valid,
   output logic [63:0]       hdr_cmp_data,
   input  logic [3:0]        hdr_credit,
@@ -452,6 +453,7 @@ module aoe_ingress (
   logic [15:0][1:0] releases_outstanding;
   logic [15:0]      acquire_hold_next;
   logic [15:0]      near_full_next;
+  logic [15:0]      stream_quiet;
   logic             order_idle;
 
   // what lies ahead of each lane in the same beat
@@ -467,6 +469,7 @@ module aoe_ingress (
     logic       slice;
     logic       record;
     logic       compare;
+    logic       stream;
     logic       any;
   } ahead_t;
 
@@ -493,6 +496,7 @@ module aoe_ingress (
           result[i].slice = result[i].slice | (fields[j].to_slice & (fields[j].slice == fields[i].slice));
           result[i].record = result[i].record | fields[j].fence | fields[j].reserved;
           result[i].compare = result[i].compare | fields[j].compare;
+          result[i].stream = result[i].stream | same_stream;
           result[i].any = 1'b1;
         end
       end
@@ -516,6 +520,7 @@ module aoe_ingress (
   logic [3:0]              slice_before;
   logic [3:0]              record_before;
   logic [3:0]              compare_before;
+  logic [3:0]              stream_before;
   logic [3:0]              any_before;
 
   assign ahead_stay = lanes_ahead(pending_next, steer);
@@ -552,6 +557,7 @@ module aoe_ingress (
       slice_before[i] = ahead[i].slice;
       record_before[i] = ahead[i].record;
       compare_before[i] = ahead[i].compare;
+      stream_before[i] = ahead[i].stream;
       any_before[i] = ahead[i].any;
     end
   end
@@ -614,6 +620,7 @@ module aoe_ingress (
   logic [3:0]      lane_near_full;
   logic [3:0][1:0] lane_releases;
   logic [3:0][1:0] lane_current_epoch;
+  logic [3:0]      lane_quiet;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -631,10 +638,12 @@ module aoe_ingress (
     for (int i = 0; i < 4; i++) begin
       lane_releases[i] = '0;
       lane_current_epoch[i] = '0;
+      lane_quiet[i] = 1'b0;
       for (int t = 0; t < 16; t++) begin
         if (head_stream_hit[i][t]) begin
           lane_releases[i] = lane_releases[i] | releases_outstanding[t];
           lane_current_epoch[i] = lane_current_epoch[i] | current_epoch[t];
+          lane_quiet[i] = lane_quiet[i] | stream_quiet[t];
         end
       end
     end
@@ -733,6 +742,7 @@ module aoe_ingress (
       hdr_slot[s] = '0;
       hdr_cpl[s] = '0;
       hdr_epoch[s] = '0;
+      hdr_drained[s] = 1'b0;
       for (int i = 0; i < 4; i++) begin
         if (pending[i] & steer[i].to_slice & (steer[i].slice == 2'(s)) & !slice_before[i]) begin
           hdr_valid[s] = hdr_valid[s] | dispatch[i];
@@ -745,6 +755,7 @@ module aoe_ingress (
           hdr_slot[s] = hdr_slot[s] | lane_slot[i];
           hdr_cpl[s] = hdr_cpl[s] | lane_entry[i];
           hdr_epoch[s] = hdr_epoch[s] | lane_epoch[i];
+          hdr_drained[s] = hdr_drained[s] | (lane_quiet[i] & !stream_before[i]);
         end
       end
     end
@@ -838,6 +849,7 @@ module aoe_ingress (
     .acquire_hold_next    (acquire_hold_next),
     .near_full_next       (near_full_next),
     .idle                 (order_idle),
+    .stream_quiet         (stream_quiet),
     .ord_drained          (ord_drained)
   );
 

@@ -162,6 +162,7 @@ module aoe_issue (
 
     aoe_queue #(
       .WIDTH (COMMAND_WIDTH),
+      .DEPTH (CMD_DEPTH),
       .FAST  (COMMAND_FAST)
     ) u_command_queue (
       .clk        (clk),
@@ -175,7 +176,8 @@ module aoe_issue (
     );
 
     aoe_queue #(
-      .WIDTH (RECORD_WIDTH)
+      .WIDTH (RECORD_WIDTH),
+      .DEPTH (CPL_DEPTH)
     ) u_record_queue (
       .clk        (clk),
       .reset_n    (reset_n),

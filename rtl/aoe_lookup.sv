@@ -15,6 +15,7 @@ module aoe_lookup
   input  logic [6:0]  hdr_slot,
   input  logic [6:0]  hdr_cpl,
   input  logic [1:0]  hdr_epoch,
+  input  logic        hdr_drained,
   output logic        hdr_credit,
 
   input  logic        cmd_credit,
@@ -51,6 +52,7 @@ module aoe_lookup
   output logic [7:0]  decision_table_index,
   output logic        decision_atomic_write,
   output logic        decision_release_push,
+  output logic        decision_release_send,
 
   output logic [45:0] close_line,
   output logic [6:0]  close_slot,
@@ -81,6 +83,7 @@ module aoe_lookup
     logic [6:0]  slot;
     logic [6:0]  cpl;
     logic [1:0]  epoch;
+    logic        drained;
   } header_t;
 
   typedef struct packed {
@@ -112,6 +115,7 @@ module aoe_lookup
   assign incoming.slot = hdr_slot;
   assign incoming.cpl = hdr_cpl;
   assign incoming.epoch = hdr_epoch;
+  assign incoming.drained = hdr_drained;
 
   for (genvar i = 0; i < HDR_DEPTH; i++) begin : g_buffer
     logic entry_clk;
@@ -495,6 +499,8 @@ module aoe_lookup
   logic is_write;
   logic is_release;
   logic is_atomic;
+  logic release_direct;
+  logic completion_ok;
   logic pending_hit;
   logic merge_match;
   logic miss;
@@ -503,9 +509,11 @@ module aoe_lookup
   logic early_miss;
   logic write_go;
   logic release_go;
+  logic release_send_go;
   logic atomic_go;
   logic send_write;
   logic release_alloc;
+  logic release_send;
   logic header_command;
   logic block;
   logic header_ready;
@@ -514,7 +522,14 @@ module aoe_lookup
   assign is_release = lookup_header.opcode == OP_WRITE_RELEASE;
   assign is_atomic = !is_write && !is_release;
 
-  assign slot_to_header = lookup_valid && !is_release && (header_priority || background_requests == 3'b000);
+  // A release whose stream had nothing outstanding when it was dispatched goes out with its
+  // own command like a write; any other release waits in the release queue.
+  assign release_direct = is_release && lookup_header.drained;
+  assign completion_ok = completion_credits != 3'd0;
+
+  assign slot_to_header = lookup_valid
+                       && (!is_release || (release_direct && completion_ok))
+                       && (header_priority || background_requests == 3'b000);
   assign background_grant = slot_to_header ? 3'b000 : background_pick;
   assign grant_close = background_grant[0];
   assign atomic_grant = background_grant[1];
@@ -528,19 +543,21 @@ module aoe_lookup
   // always has its table entry, in the macros or in flight
   assign early_miss = lookup_valid && !flight_hit;
   assign write_go = early_miss && is_write && header_spare;
-  assign release_go = early_miss && is_release && !set_full && release_space;
+  assign release_go = early_miss && is_release && !release_direct && !set_full && release_space;
+  assign release_send_go = early_miss && release_direct && header_spare;
   assign atomic_go = early_miss && is_atomic && !set_full && atomic_free && header_spare;
   assign merge = lookup_valid && merge_match && header_spare;
 
   assign hold = write_go && hold_possible && !table_hit;
   assign send_write = write_go && !hold_possible && !table_hit;
   assign release_alloc = release_go && !table_hit;
+  assign release_send = release_send_go && !table_hit;
   assign atomic_alloc = atomic_go && !table_hit;
 
-  assign header_command = merge || send_write || atomic_alloc;
+  assign header_command = merge || send_write || release_send || atomic_alloc;
   assign allocate = hold || release_alloc || atomic_alloc;
   assign advance_on_hit = !lookup_valid || merge;
-  assign advance_on_miss = advance_on_hit || write_go || release_go || atomic_go;
+  assign advance_on_miss = advance_on_hit || write_go || release_go || release_send_go || atomic_go;
   assign advance = table_hit ? advance_on_hit : advance_on_miss;
 
   assign pending_hit = table_hit || flight_hit;
@@ -548,7 +565,11 @@ module aoe_lookup
   assign block = lookup_valid && pending_hit && !merge_match;
 
   // the header would have gone with the slot, so it gets the next one
-  assign header_ready = spare_ok && (merge_match || (miss && (is_write || (!set_full && atomic_free))));
+  assign header_ready = spare_ok
+                     && (merge_match
+                      || (miss && (is_write
+                                || (release_direct && completion_ok)
+                                || (is_atomic && !set_full && atomic_free))));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -586,7 +607,7 @@ module aoe_lookup
 
   assign command_used = header_command || |background_grant;
   assign spare_used = header_command || hold || atomic_grant || release_pop;
-  assign completion_used = atomic_grant || release_pop;
+  assign completion_used = atomic_grant || release_pop || release_send;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -612,6 +633,7 @@ module aoe_lookup
       decision_alloc <= 1'b0;
       decision_atomic_write <= 1'b0;
       decision_release_push <= 1'b0;
+      decision_release_send <= 1'b0;
     end else begin
       decision_valid <= header_command || |background_grant;
       decision_from_header <= header_command;
@@ -621,6 +643,7 @@ module aoe_lookup
       decision_alloc <= allocate;
       decision_atomic_write <= atomic_alloc;
       decision_release_push <= release_alloc;
+      decision_release_send <= release_send;
     end
   end
 

@@ -45,13 +45,19 @@ package aoe_pkg;
   localparam int SLOTS = 128;
   localparam int CPL_ENTRIES = 128;
   localparam int HDR_DEPTH = 4;
-  localparam int CMD_DEPTH = 4;
-  localparam int CPL_DEPTH = 4;
+  localparam int CMD_DEPTH = 6;
+  localparam int CPL_DEPTH = 6;
   localparam int MEM_REQ_CREDITS = 16;
   localparam int MEM_WR_CREDITS = 16;
   localparam int MEM_RD_CREDITS = 8;
   localparam int ATOMICS = 8;
   localparam int MAX_RELEASES = 3;
+
+  // A command or completion credit spent at a slice's decision edge is back in its counter
+  // five edges later, so at one command a cycle four credits are always out. The hold
+  // threshold is capped at the credits left then, to avoid holding lines at full rate.
+  localparam int CREDIT_LOOP = 5;
+  localparam int HOLD_THRESHOLD_MAX = CMD_DEPTH - CREDIT_LOOP + 1;
 
   // release-queue depth, 16 to 40 in steps of 8; kept here rather than on aoe_slice, because
   // the top reads the partition as a hardened block, and a block's views carry no parameters

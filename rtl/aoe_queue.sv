@@ -1,5 +1,6 @@
 module aoe_queue #(
   parameter int WIDTH = 8,
+  parameter int DEPTH = 4,
   parameter int FAST = 0
 ) (
   input  logic             clk,
@@ -11,12 +12,13 @@ module aoe_queue #(
   output logic [WIDTH-1:0] head_data,
   input  logic             pop
 );
-  localparam int DEPTH = 4;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [1:0]       write_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
   logic [DEPTH-1:0] read_pointer;
-  logic [2:0]       count;
-  logic [2:0]       count_next;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] count_next;
   logic [DEPTH-1:0] read_pointer_next;
   logic             empty;
   logic [DEPTH-1:0] entry_select;
@@ -32,7 +34,7 @@ module aoe_queue #(
   assign head_valid = held | push_valid;
   assign store = push_valid & !(empty & pop);
   assign take = pop & !empty;
-  assign count_next = count + {2'b00, store} - {2'b00, take};
+  assign count_next = count + COUNT_BITS'(store) - COUNT_BITS'(take);
   assign read_pointer_next = take ? {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]} : read_pointer;
 
   // The head selects come straight from flops, because each of them drives every bit of
@@ -40,20 +42,20 @@ module aoe_queue #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
-      read_pointer <= 4'b0001;
+      read_pointer <= DEPTH'(1);
       count <= '0;
       empty <= 1'b1;
       held <= 1'b0;
       entry_select <= '0;
     end else begin
       if (store) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
       read_pointer <= read_pointer_next;
       count <= count_next;
-      empty <= (count_next == 3'd0);
-      held <= (count_next != 3'd0);
-      entry_select <= (count_next == 3'd0) ? '0 : read_pointer_next;
+      empty <= (count_next == '0);
+      held <= (count_next != '0);
+      entry_select <= (count_next == '0) ? '0 : read_pointer_next;
     end
   end
 
@@ -81,7 +83,7 @@ module aoe_queue #(
           next_fast = next_fast | entry_data[k][FAST-1:0];
         end
       end
-      if (store & ({2'b00, take} == count)) begin
+      if (store & (COUNT_BITS'(take) == count)) begin
         next_fast = push_data[FAST-1:0];
       end
     end
@@ -105,7 +107,7 @@ module aoe_queue #(
 
     aoe_icg u_icg (
       .clk         (clk),
-      .enable      ((push_valid & (write_pointer == 2'(k))) | !reset_n),
+      .enable      ((push_valid & (write_pointer == POINTER_BITS'(k))) | !reset_n),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );

@@ -45,7 +45,7 @@ module aoe_regs (
   logic        mapped;
   logic        writable;
 
-  assign hold_threshold = control[3:0];
+  assign hold_threshold = control[3:0] > 4'(aoe_pkg::HOLD_THRESHOLD_MAX) ? 4'(aoe_pkg::HOLD_THRESHOLD_MAX) : control[3:0];
 
   // slice s at 0x10+2s (merges) and 0x11+2s (blocks)
   assign slice_address = reg_address[7:3] == ADDR_SLICE_BASE;

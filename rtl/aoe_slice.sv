@@ -14,6 +14,7 @@ module aoe_slice
   input  logic [6:0]    hdr_slot,
   input  logic [6:0]    hdr_cpl,
   input  logic [1:0]    hdr_epoch,
+  input  logic          hdr_drained,
   input  logic          hdr_cmp_valid,
   input  logic [63:0]   hdr_cmp_data,
   output logic          hdr_credit,
@@ -141,6 +142,7 @@ module aoe_slice
   logic [7:0] decision_table_index;
   logic decision_atomic_write;
   logic decision_release_push;
+  logic decision_release_send;
 
   logic [45:0] close_line;
   logic [6:0] close_slot;
@@ -162,6 +164,7 @@ module aoe_slice
     .hdr_slot              (hdr_slot),
     .hdr_cpl               (hdr_cpl),
     .hdr_epoch             (hdr_epoch),
+    .hdr_drained           (hdr_drained),
     .hdr_credit            (hdr_credit),
     .cmd_credit            (cmd_credit_q),
     .cpl_credit            (cpl_credit_q),
@@ -194,6 +197,7 @@ module aoe_slice
     .decision_table_index  (decision_table_index),
     .decision_atomic_write (decision_atomic_write),
     .decision_release_push (decision_release_push),
+    .decision_release_send (decision_release_send),
     .close_line            (close_line),
     .close_slot            (close_slot),
     .close_stream          (close_stream),
@@ -324,6 +328,14 @@ module aoe_slice
       end else begin
         command_slot = decision_slot;
         command_count = 5'd1;
+      end
+      if (decision_release_send) begin
+        command_release = 1'b1;
+        command_complete = 1'b1;
+        record_index = decision_cpl;
+        record_tag = decision_tag;
+        record_stream = decision_stream;
+        record_opcode = OP_WRITE_RELEASE;
       end
     end
 

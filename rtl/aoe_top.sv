@@ -79,6 +79,7 @@ module aoe_top (
   logic [3:0][6:0]   hdr_slot;
   logic [3:0][6:0]   hdr_cpl;
   logic [3:0][1:0]   hdr_epoch;
+  logic [3:0]        hdr_drained;
   logic [3:0]        hdr_cmp_valid;
   logic [63:0]       hdr_cmp_data;
   logic [3:0]        hdr_credit;
@@ -183,6 +184,7 @@ module aoe_top (
     .hdr_slot           (hdr_slot),
     .hdr_cpl            (hdr_cpl),
     .hdr_epoch          (hdr_epoch),
+    .hdr_drained        (hdr_drained),
     .hdr_cmp_valid      (hdr_cmp_valid),
     .hdr_cmp_data       (hdr_cmp_data),
     .hdr_credit         (hdr_credit),
@@ -388,6 +390,7 @@ module aoe_top (
     .hdr_slot           (hdr_slot[0]),
     .hdr_cpl            (hdr_cpl[0]),
     .hdr_epoch          (hdr_epoch[0]),
+    .hdr_drained        (hdr_drained[0]),
     .hdr_cmp_valid      (hdr_cmp_valid[0]),
     .hdr_cmp_data       (hdr_cmp_data),
     .hdr_credit         (hdr_credit[0]),
@@ -435,6 +438,7 @@ module aoe_top (
     .hdr_slot           (hdr_slot[1]),
     .hdr_cpl            (hdr_cpl[1]),
     .hdr_epoch          (hdr_epoch[1]),
+    .hdr_drained        (hdr_drained[1]),
     .hdr_cmp_valid      (hdr_cmp_valid[1]),
     .hdr_cmp_data       (hdr_cmp_data),
     .hdr_credit         (hdr_credit[1]),
@@ -482,6 +486,7 @@ module aoe_top (
     .hdr_slot           (hdr_slot[2]),
     .hdr_cpl            (hdr_cpl[2]),
     .hdr_epoch          (hdr_epoch[2]),
+    .hdr_drained        (hdr_drained[2]),
     .hdr_cmp_valid      (hdr_cmp_valid[2]),
     .hdr_cmp_data       (hdr_cmp_data),
     .hdr_credit         (hdr_credit[2]),
@@ -529,6 +534,7 @@ module aoe_top (
     .hdr_slot           (hdr_slot[3]),
     .hdr_cpl            (hdr_cpl[3]),
     .hdr_epoch          (hdr_epoch[3]),
+    .hdr_drained        (hdr_drained[3]),
     .hdr_cmp_valid      (hdr_cmp_valid[3]),
     .hdr_cmp_data       (hdr_cmp_data),
     .hdr_credit         (hdr_credit[3]),

@@ -27,6 +27,7 @@ module aoe_top_order (
   output logic [15:0]      acquire_hold_next,
   output logic [15:0]      near_full_next,
   output logic             idle,
+  output logic [15:0]      stream_quiet,
   output logic [63:0]      ord_drained
 );
   localparam int STREAMS = aoe_pkg::STREAMS;
@@ -211,4 +212,32 @@ module aoe_top_order (
   end
 
   assign idle = counters_zero & !stage_busy & !(|stage_valid);
+
+  // streams with nothing outstanding
+  // Registered, so a stream counts as quiet only when its counters were zero, its stage empty
+  // and nothing of it dispatched in the cycle before. Of a header dispatched now, only the
+  // lanes ahead of it in its own beat can then hold older operations of its stream.
+  logic [STREAMS-1:0] stream_staged;
+  logic [STREAMS-1:0] stream_dispatched;
+
+  always_comb begin
+    stream_staged = '0;
+    stream_dispatched = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int e = 0; e < 4; e++) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          stream_staged[s] = stream_staged[s] | stage_hit[i][4*s+e];
+        end
+      end
+      stream_dispatched = stream_dispatched | (lane_stream_hit[i] & {STREAMS{lane_counted[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stream_quiet <= '0;
+    end else begin
+      stream_quiet <= stream_zero & ~stream_staged & ~stream_dispatched;
+    end
+  end
 endmodule

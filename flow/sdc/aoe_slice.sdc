@@ -31,10 +31,12 @@ set_load 2.3 [all_outputs]
 # at most 740 ps, which leaves a port buffer, a gate and the register's setup inside; hdr_valid, which counts
 # through four gates into buffer_count, gets 680 ps (it missed by 48 ps at 740). The minimum input delay is
 # the top's shortest share less 6 ps, the amount by which hold inside a block reads worse flat than alone.
+# hdr_drained has no flat figure yet, so it takes the other header fields' 740 ps and their lowest minimum.
 set outside [at_mean_arrival clk]
 set input_budgets {
     cfg_hold_threshold 565 50    cmd_credit 565 5      cpl_credit 565 20     hdr_addr 740 35
-    hdr_cmp_data 740 95          hdr_cmp_valid 565 90  hdr_cpl 740 55        hdr_epoch 740 90
+    hdr_cmp_data 740 95          hdr_cmp_valid 565 90  hdr_cpl 740 55        hdr_drained 740 30
+    hdr_epoch 740 90
     hdr_opcode 740 60            hdr_operand 740 30    hdr_set 710 55        hdr_slot 740 105
     hdr_stream 740 65            hdr_tag 740 45        hdr_valid 680 115     ord_drained 565 10
     rd_atag 565 65               rd_data 740 80        rd_valid 565 60       rst_n 565 0

@@ -28,7 +28,8 @@ set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 # the one of aoe_slice.sdc
 set input_minimums {
     cfg_hold_threshold 50  cmd_credit 5      cpl_credit 20    hdr_addr 35      hdr_cmp_data 95
-    hdr_cmp_valid 90       hdr_cpl 55        hdr_epoch 90     hdr_opcode 60    hdr_operand 30
+    hdr_cmp_valid 90       hdr_cpl 55        hdr_drained 30   hdr_epoch 90     hdr_opcode 60
+    hdr_operand 30
     hdr_set 55             hdr_slot 105      hdr_stream 65    hdr_tag 45       hdr_valid 115
     ord_drained 10         rd_atag 65        rd_data 80       rd_valid 60
 }
