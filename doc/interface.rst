@@ -39,13 +39,17 @@ The memory fabric's side of the credit channels must be reset with rst_n.
 Before rst_n rises, the link layer must drop the data beats that belong to headers sent before the reset,
 and the fabric must drop every request, write-data beat and read return that it holds from before the reset.
 A data beat or read return that crossed a reset would otherwise be taken by a new header or a new read tag.
-link_req_ready rises only after every slice has returned its header credits, a few cycles after
-the synchronized reset ends.
+link_req_ready rises only after every slice has returned its header credits.
+A data beat can first be taken at the fourth rising clk edge after rst_n rises, and a header at the thirteenth.
 The first header accepted after that is handled like any other.
 
 While the ring domain is in reset, the ring node drives ring_out_valid low and drops every byte that arrives.
 After ring_rst_n rises, the node ignores ring_in_valid until it has seen it low for one ring_clk cycle,
 so that it never starts in the middle of a frame.
+A frame whose first byte arrives at the fourth rising ring_clk edge after ring_rst_n rises, or later, is taken.
+
+A reset may start again in any cycle after the previous one ends.
+Either clock may stop and start again, and the other domain keeps running.
 
 Link channels (north edge)
 --------------------------
@@ -107,6 +111,7 @@ Code   Opcode        Data beat  Function
 10-15  reserved      no         Completes at once with the error status; no memory access
 ====== ============= ========== ===================================================
 
+A WRITE with an all-zero mask is handled like any other.
 Every WRITE, WRITE_RELEASE and CAS takes the next beat of link_wr, in header order.
 A beat may arrive before its header, up to 128 beats ahead, or after it.
 The compare word of a CAS is the 64-bit lane of its beat that addr[2:0] selects; the beat's mask is ignored for a CAS.
@@ -199,7 +204,8 @@ A frame is seven consecutive valid bytes, followed by at least one cycle with va
 Byte   Field      Description
 ====== ========== ===========================================================
 0      hop        Nodes still to pass before the addressed node
-1      command    Bit 0: write. Bit 7: reply. Bits 5:4: status, in replies
+1      command    Bit 0: write. Bit 7: reply. Bits 5:4: status, in replies.
+                  Bits 6 and 3:1 are zero in a reply and ignored in a request
 2      address    Register address
 3-6    data       32-bit data, byte 3 least significant
 ====== ========== ===========================================================
@@ -210,8 +216,8 @@ A request frame with hop zero is taken by the node, which sends a reply frame in
 A reply frame carries hop 255 and is forwarded unchanged, so a node decides from byte 0 alone.
 Every byte that a node forwards leaves it one ring_clk cycle after it arrived, and ring_out
 is driven from registers only.
-The reply carries hop 255, bit 7 of byte 1 set, the request's write bit and address, the status, and the register's
-value after the access (for a write, the data written; for a read, the value read).
+The reply carries hop 255, bit 7 of byte 1 set, the request's write bit and address, the status, and
+the register's value after the access (for a write to a read-only register, its unchanged value).
 The ring master keeps one request outstanding and recovers a lost frame by time-out.
 A reply is sent within 64 ring_clk cycles of the request's last byte.
 
@@ -222,6 +228,9 @@ Status Meaning
 1      The clk domain was in reset; nothing was accessed. Sent at once
 2      No register at this address; nothing was accessed
 ====== ============================================================================
+
+A reply with status 1 or 2 carries zero data.
+Status 1 takes precedence over 2.
 
 Registers
 ~~~~~~~~~
@@ -234,24 +243,33 @@ Address Name           Type Reset      Description
 ======= ============== ==== ========== ==============================================================
 0x00    ID             RO   0x414F4501 Block identity and version
 0x01    SCRATCH        RW   0          No function
-0x02    CTRL           RW   0x2        Bits 3:0: hold threshold (below)
+0x02    CTRL           RW   0x2        Bits 3:0: hold threshold (below).
+                                       Bits 31:4 are stored and have no function
 0x03    STATUS         RO   --         Bits 7:0 free merge slots, 15:8 completion entries in use,
                                        16 table parity error
 0x04    HDR_COUNT      RO   0          Headers accepted, modulo 2^32
-0x05    WRITE_COUNT    RO   0          Write requests sent on mem_req, modulo 2^32
+0x05    WRITE_COUNT    RO   0          Requests with the write bit sent on mem_req, write-backs
+                                       included, modulo 2^32
 0x06    ATOMIC_COUNT   RO   0          Atomic write-backs sent, and CAS that compared unequal
 0x07    ERROR_COUNT    RO   0          Headers with a reserved opcode
 0x10+2s SLICE_MERGES   RO   0          Slice s: writes merged, modulo 2^16, in bits 15:0
-0x11+2s SLICE_BLOCKS   RO   0          Slice s: cycles in which a header was blocked, modulo 2^16
+0x11+2s SLICE_BLOCKS   RO   0          Slice s: cycles in which a header waited on a pending line
+                                       (not on a full set, a full release queue or credits),
+                                       modulo 2^16
 ======= ============== ==== ========== ==============================================================
 
 The hold threshold sets when a new write line is held open to take merges:
 a slice holds it open only while it has fewer free command credits than the threshold.
+Each slice has six command credits, and a credit is out for five cycles from the slice's decision,
+so two stay free while a slice sends a command every cycle.
+A threshold above 2 therefore acts as 2, and a slice holds lines only while its commands back up
+behind the memory side.
 A merge needs a free command credit beyond the one that each held line keeps for its close.
-A held line is closed once the slice has more free command credits than the threshold (or all four),
+A held line is closed once the slice has more free command credits than the threshold (or all six),
 when a header is blocked on it, or after 15 merges, so a release or fence behind it waits only
 for the memory side to drain.
 A threshold of zero turns merging off.
+Writing zero also closes the lines held open, and no write accepted after the reply merges.
 
 Scan (west edge)
 ----------------
@@ -277,8 +295,9 @@ With t the tag (line bits 45:8) folded to eight bits,
 h = line[7:0] XOR t[7:0] XOR t[15:8] XOR t[23:16] XOR t[31:24] XOR {2'b00, t[37:32]},
 the slice is h[7:6] and the set is h[5:0].
 For each tag this is a bijection of line bits 7:0, so a line is known by its slice, set and tag.
-A beat's headers go to their slices one a slice a cycle; a beat whose headers name four different
-slices is taken in one cycle, and one with two headers for one slice takes two.
+A beat whose headers name four different slices is taken in one cycle.
+Each cycle the ingress passes the beat's remaining headers in lane order, up to the first whose slice
+already has one in that cycle, so a beat for slices a, a, b, b takes three cycles.
 
 Pending lines
 ~~~~~~~~~~~~~
@@ -324,12 +343,20 @@ Holds apply in lane order: a header behind a held header in the same beat is hel
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The block accepts one write-data beat a cycle (64 bytes, 68 GB/s at 1.0625 GHz) and sends one request a cycle.
+The block accepts one write-data beat a cycle (64 bytes, 68 GB/s at 1.0625 GHz) and sends one request a cycle,
+for writes to any lines and at every hold threshold, while the fabric returns each mem_req and mem_wr credit
+one cycle after its beat.
 It looks up four headers a cycle when they name four different slices.
-Each slice holds four headers at its input and four commands toward the memory side, so a burst of up to four beats
-whose headers all name four different slices, with their data beats already taken, is accepted in four consecutive cycles
-when the block is idle.
+The ingress passes one CAS a cycle, and a FENCE or a reserved header every second cycle.
+Each slice holds four headers at its input and six commands toward the memory side, so a burst of up to four beats
+whose headers all name four different slices, with at most one CAS a beat and no FENCE or reserved header,
+with their data beats already taken, is accepted in four consecutive cycles when the block is idle.
 A WRITE whose data beat arrives no later than its header, with credits on every channel and no
 pending line, is sent on mem_req seven cycles after the edge that takes its header:
 counting that edge as 0, the request is on mem_req after edge 6 and is taken by the fabric at edge 7.
 An atomic's read request takes the same seven cycles.
+So does a WRITE_RELEASE whose stream has nothing outstanding: every older operation of its stream has been performed,
+and its request taken by the fabric, by the edge that takes the release's header.
+A WRITE_RELEASE with an older operation of its stream outstanding waits in its slice's release queue until
+those operations are performed.
+These figures hold at every hold threshold.

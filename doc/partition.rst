@@ -25,6 +25,7 @@ hdr_set          in   6     Set, h[5:0] of the steering hash; hdr_set[5] is the 
 hdr_slot         in   7     Merge slot of the data beat (WRITE, WRITE_RELEASE)
 hdr_cpl          in   7     Completion entry (WRITE_RELEASE, atomics)
 hdr_epoch        in   2     The stream's epoch stamped by the ingress
+hdr_drained      in   1     The header's stream had no operation outstanding when it was sent
 hdr_cmp_valid    in   1     The compare word of the CAS sent in the previous cycle
 hdr_cmp_data     in   64    Compare word
 hdr_credit       out  1     One header credit returned
@@ -76,8 +77,11 @@ When the top executes a command with a non-zero cmd_count, it reports cmd_count 
 WRITE, WB and DONE report; READ and MERGE report zero.
 A command with cmd_complete set is executed only when the slice's next completion record is present,
 and the top writes that record into the completion buffer in the same cycle.
-The top's command queue for each slice holds four commands and is bypassed when empty; a slice's
-command credit counter resets to four.
+The top's command queue for each slice holds six commands and is bypassed when empty; a slice's
+command credit counter resets to six.
+A credit spent at the slice's decision edge passes cmd_valid, the top's grant and cmd_credit, and the slice's
+credit input register, and is counted again five edges later, so six credits let a slice send one command
+every cycle.
 
 Completion output
 -----------------
@@ -92,7 +96,8 @@ cpl_credit       in   1     One completion credit returned
 ================ ==== ===== ================================================================
 
 Records are sent in the order of the commands with cmd_complete set, and no later than their command.
-The top's completion queue for each slice holds four records; a slice's counter resets to four.
+The top's completion queue for each slice holds six records; a slice's counter resets to six.
+Completion credits go round the same five-edge loop as command credits.
 
 Read return, ordering and registers
 -----------------------------------
@@ -104,7 +109,7 @@ rd_valid             in   1     The word of an atomic's read returns; always acc
 rd_atag              in   3     Atomic entry
 rd_data              in   64    Old value of the word
 ord_drained          in   64    Bit 4s+e: epoch e is the oldest live epoch of stream s
-cfg_hold_threshold   in   4     CTRL bits 3:0
+cfg_hold_threshold   in   4     CTRL bits 3:0, at most 2
 sts_merges           out  16    Writes merged, modulo 2^16
 sts_blocks           out  16    Cycles with a blocked header, modulo 2^16
 sts_parity_error     out  1     A table entry read with bad parity was seen; held until reset
@@ -114,3 +119,7 @@ scan_out             out  8     Segment outputs
 ==================== ==== ===== ================================================================
 
 A WRITE_RELEASE in epoch e of stream s may be sent once ord_drained[4s+e] is set.
+One that arrives with hdr_drained set may be sent at once, because every older operation of its stream was
+performed before the ingress sent it.
+The top sets hdr_drained when the stream's counters were zero in the cycle before, with nothing of the stream
+in the counters' stage or dispatched in that cycle, and no lane ahead of the header in its beat holds the same stream.

@@ -101,6 +101,9 @@ the command that closes it has entered the stream.
 A new write entry is normally closed at once by a WRITE command.
 It stays open for merges only while the slice has fewer free command credits than the hold threshold in CTRL,
 which happens when the command queue backs up, and enough credits are then reserved for its later merges and its close.
+A slice has six command credits, and each is out for five cycles from the decision that spends it, so two stay
+free while the slice sends a command every cycle.
+The threshold is capped at two, so that a slice never holds lines while the memory side keeps up with it.
 The decision stage also decides when a held entry closes, in the same order as the headers it handles,
 so a merge and the close of its entry cannot overtake each other.
 A close takes the command slot whenever no header is present or the header present is stalled.
@@ -123,8 +126,10 @@ Ordering
 Each header gets the current 2-bit epoch of its stream at the ingress,
 and the top counts the outstanding operations of every stream and epoch pair.
 A WRITE_RELEASE starts a new epoch and belongs to it.
-In the slice it is looked up as a write, then sits in the release queue until ord_drained shows its epoch
-to be the oldest live one of its stream.
+In the slice it is looked up as a write.
+If its stream had nothing outstanding when the ingress sent it (hdr_drained), it leaves with its own command at
+the decision edge like a WRITE and takes no table entry.
+Otherwise it sits in the release queue until ord_drained shows its epoch to be the oldest live one of its stream.
 Each WRITE, WB or DONE command that the top executes reports cmd_count operations as performed,
 and for the close of a held write this is the merge count plus one.
 

@@ -54,6 +54,7 @@ model-findings: MODEL_THREADS = 1
 model-findings:
 	@$(call model_finding,ordering,FIX_RELEASE_EPOCH,deadlock)
 	@$(call model_finding,ordering,FIX_MERGE_STREAM,epoch counter underflow)
+	@$(call model_finding,ordering,FIX_RELEASE_DRAINED,release performed before an older operation of its stream)
 	@$(call model_finding,lookup,FIX_INFLIGHT_WAYS,allocation into a taken way)
 	@$(call model_finding,lookup,FIX_CLOSE_IN_DECISION,merge into a closed or freed entry)
 	@$(call model_finding,lookup,FIX_STALL_REREAD,allocation into a taken way)

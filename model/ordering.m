@@ -1,6 +1,7 @@
 const
   FIX_RELEASE_EPOCH : true;
   FIX_MERGE_STREAM : true;
+  FIX_RELEASE_DRAINED : true;
 
   OPS : 4;
   STREAMS : 2;
@@ -35,6 +36,7 @@ type
     batch : opref_t;
     performed : boolean;
     recorded : boolean;
+    drained : boolean;
   end;
 
   -- each line has its own slice, so a slice holds one table entry
@@ -288,6 +290,7 @@ begin
   op[i].recorded := false;
   op[i].batch := 0;
   op[i].old := 0;
+  op[i].drained := false;
 
   if k = FENCE then
     cover "fence waits for older operations" exists t : stream_t do exists e : epoch_t do outstanding[t][e] != 0 endexists endexists;
@@ -297,6 +300,15 @@ begin
     op[i].mask := m;
     op[i].acquire := acquire;
     op[i].unequal := unequal;
+
+    -- a release whose stream has nothing outstanding is sent at once by its slice
+    if k = RELEASE then
+      if FIX_RELEASE_DRAINED then
+        op[i].drained := forall e : epoch_t do outstanding[s][e] = 0 endforall;
+      else
+        op[i].drained := true;
+      endif;
+    endif;
 
     -- epoch stamp and count
     if k = RELEASE then
@@ -446,13 +458,25 @@ ruleset l : line_t; hold : boolean do
         push_command(l, c);
       endif;
     case RELEASE:
-      cover "release waits for an older epoch" oldest[op[i].stream] != op[i].wait;
-      entry[l].state := RELEASE_WAIT;
-      entry[l].stream := op[i].stream;
-      entry[l].epoch := op[i].epoch;
-      entry[l].data := write_data(i, op[i].mask);
-      entry[l].owner := i;
       op[i].batch := i;
+      if op[i].drained then
+        cover "release sent at once" true;
+        c.kind := C_WRITE;
+        c.data := write_data(i, op[i].mask);
+        c.count := 1;
+        c.stream := op[i].stream;
+        c.epoch := op[i].epoch;
+        c.release := true;
+        c.owner := i;
+        push_command(l, c);
+      else
+        cover "release waits for an older epoch" oldest[op[i].stream] != op[i].wait;
+        entry[l].state := RELEASE_WAIT;
+        entry[l].stream := op[i].stream;
+        entry[l].epoch := op[i].epoch;
+        entry[l].data := write_data(i, op[i].mask);
+        entry[l].owner := i;
+      endif;
     case ATOMIC:
       entry[l].state := ATOMIC_READ;
       entry[l].stream := op[i].stream;
