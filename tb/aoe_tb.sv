@@ -281,6 +281,15 @@ module aoe_tb;
 
   always @(negedge clk) cycle++;
 
+  // edges of the last transfers on the link
+  longint beat_edge;
+  longint header_edge;
+
+  always @(posedge clk) begin
+    if (link_wr_valid && link_wr_ready) beat_edge = cycle;
+    if (link_req_valid && link_req_ready) header_edge = cycle;
+  end
+
   // watchdog and error limit
   initial begin
     wait (clocks_on);
@@ -367,6 +376,22 @@ module aoe_tb;
 
   function automatic logic [48:0] word_of(logic [45:0] line, int word);
     return {line, word[2:0]};
+  endfunction
+
+  function automatic string opcode_name(logic [3:0] opcode);
+    case (opcode)
+      WRITE: return "WRITE";
+      WRITE_RELEASE: return "WRITE_RELEASE";
+      FADD: return "FADD";
+      SWAP: return "SWAP";
+      CAS: return "CAS";
+      SMIN: return "SMIN";
+      SMAX: return "SMAX";
+      UMIN: return "UMIN";
+      UMAX: return "UMAX";
+      FENCE: return "FENCE";
+      default: return $sformatf("opcode %0d", opcode);
+    endcase
   endfunction
 
   // operations
@@ -827,32 +852,95 @@ module aoe_tb;
   endtask
 
   // run 1: sustained writes, one beat a cycle
-  task automatic test_workload();
-    longint bytes_start;
-    longint bytes_end;
-    real rate;
-    u_fabric.configure(4, 12, 1, 2);
-    for (int b = 0; b < 560; b++) begin
-      int first;
+  localparam int CONSECUTIVE = 0;
+  localparam int ONE_SLICE = 1;
+  localparam int ALL_SLICES = 2;
+  localparam int WARM_UP = 400;
+  localparam int WINDOW = 2000;
+
+  function automatic string pattern_name(input int pattern, input int slice);
+    case (pattern)
+      CONSECUTIVE: return "consecutive lines";
+      ONE_SLICE: return $sformatf("random lines of slice %0d", slice);
+      default: return "random lines of all slices";
+    endcase
+  endfunction
+
+  // one write in lane 0 and its data beat, every cycle
+  task automatic write_rate(input int pattern, input int ctrl, output real beat_rate, output real request_rate);
+    logic [45:0] line;
+    int slice;
+    int beats_start;
+    int requests_start;
+    int runs;
+    int strays;
+    reg_write(REG_CTRL, 32'(ctrl), 2'd0);
+    slice = pick(0, 3);
+    line = {random_tag(), 8'd0};
+    runs = 0;
+    strays = 0;
+    beats_start = 0;
+    requests_start = 0;
+
+    // The counts are read between edges, after the scoreboard has taken the edge's transfers, so
+    // that the window holds exactly WINDOW edges.
+    for (int c = 0; c < WARM_UP + WINDOW; c++) begin
       /* verilator unroll_disable */
-      first = pick(0, 3);
-      for (int i = 0; i < 4; i++) begin
+      if (c == WARM_UP) begin
+        beats_start = u_score.beats_seen;
+        requests_start = u_score.requests_seen;
+      end
+      while (u_link.headers_waiting() + jobs.size() < 16) begin
         op_t op;
         /* verilator unroll_disable */
-        op = write_op((4 * b + i) % 16, word_of(line_at((first + i) % 4, (b + 17 * i) % 64, random_tag()), pick(0, 7)),
-                      ALL_ONES);
+        case (pattern)
+          CONSECUTIVE: begin
+            if (line[5:0] == 0) begin
+              runs++;
+              slice = slice_of(line);
+            end
+            if (slice_of(line) != slice) strays++;
+          end
+          ONE_SLICE: line = line_in(slice);
+          default: line = random_line();
+        endcase
+        op = write_op(pick(0, 15), word_of(line, pick(0, 7)), random_mask());
+        op.mode = WITH;
         add(op);
+        send(0);
+        if (pattern == CONSECUTIVE) line++;
       end
-      send(0);
+      @(negedge clk);
     end
-    while (u_score.beats_seen < 200) @(posedge clk);
-    bytes_start = u_score.bytes_taken;
-    wait_cycles(1500);
-    bytes_end = u_score.bytes_taken;
-    rate = real'(bytes_end - bytes_start) / 1500.0;
-    $display("FIGURE write_bytes_per_cycle %0.3f", rate);
-    check(rate >= 64.0, $sformatf("sustained writes took %0.3f bytes a cycle, one 64-byte beat a cycle expected", rate));
-    drain(4000, "workload writes");
+    beat_rate = real'(u_score.beats_seen - beats_start) / real'(WINDOW);
+    request_rate = real'(u_score.requests_seen - requests_start) / real'(WINDOW);
+    drain(4000, $sformatf("%s with CTRL %0d", pattern_name(pattern, slice), ctrl));
+    if (pattern == CONSECUTIVE)
+      check(strays == 0, $sformatf("%0d lines of %0d runs of 64 consecutive lines left their run's slice", strays,
+                                       runs));
+    $display("%s, CTRL %0d: %0.3f beats and %0.3f requests a cycle", pattern_name(pattern, slice), ctrl, beat_rate,
+             request_rate);
+    check(beat_rate >= 1.0, $sformatf("%s with CTRL %0d: link_wr took %0.3f beats a cycle, one a cycle expected",
+                                      pattern_name(pattern, slice), ctrl, beat_rate));
+  endtask
+
+  task automatic test_workload();
+    int thresholds[3];
+    real beat_rate;
+    real request_rate;
+    real lowest;
+    thresholds = '{0, 2, 15};
+    lowest = 1.0e9;
+    u_fabric.configure(4, 12, 1, 1);
+    for (int pattern = CONSECUTIVE; pattern <= ALL_SLICES; pattern++)
+      for (int k = 0; k < 3; k++) begin
+        /* verilator unroll_disable */
+        write_rate(pattern, thresholds[k], beat_rate, request_rate);
+        if (64.0 * beat_rate < lowest) lowest = 64.0 * beat_rate;
+      end
+    $display("FIGURE write_bytes_per_cycle %0.3f", lowest);
+    reg_write(REG_CTRL, 32'd2, 2'd0);
+    u_fabric.configure(4, 12, 1, 2);
 
     // a mix as a user would send it, for the activity
     build_pool(40, 6);
@@ -952,6 +1040,55 @@ module aoe_tb;
     wait_cycles(20);
   endtask
 
+  // the data beat is taken two cycles before the header, in an idle block with every credit back
+  task automatic early_beat_case(input op_t op, input int lane, input int ctrl, output longint latency);
+    int seq;
+    bit beat;
+    beat = needs_beat(op.opcode);
+    seq = u_score.op_count();
+    if (beat) queue_beat_ahead(op);
+    add(op);
+    send_lanes(beat ? 2 : 0, 4'b0001 << lane, 1);
+    drain(500, "latency case");
+    latency = u_score.latency(seq);
+    if (beat)
+      check(header_edge - beat_edge == 2, $sformatf("%s data beat taken %0d cycles before its header, two intended",
+                                                    opcode_name(op.opcode), header_edge - beat_edge));
+    $display("latency of %s in lane %0d, slice %0d, CTRL %0d: %0d cycles", opcode_name(op.opcode), lane,
+             slice_of(op.addr[48:3]), ctrl, latency);
+    check(latency >= 1 && latency <= 7, $sformatf("%s in lane %0d with CTRL %0d sent on mem_req %0d cycles after its header, seven expected",
+                                                  opcode_name(op.opcode), lane, ctrl, latency));
+  endtask
+
+  // every opcode that sends a request, at every hold threshold, each lane in every slice
+  task automatic latency_sweep(output longint worst);
+    logic [3:0] opcodes[9];
+    longint latency;
+    opcodes = '{WRITE, WRITE_RELEASE, FADD, SWAP, CAS, SMIN, SMAX, UMIN, UMAX};
+    worst = 0;
+    for (int ctrl = 0; ctrl < 16; ctrl++) begin
+      /* verilator unroll_disable */
+      reg_write(REG_CTRL, 32'(ctrl), 2'd0);
+      reg_expect(REG_CTRL, 32'(ctrl), 32'hF);
+      wait_cycles(20);
+      for (int k = 0; k < 9; k++) begin
+        op_t op;
+        logic [48:0] addr;
+        /* verilator unroll_disable */
+        addr = word_of(line_in((ctrl / 4 + k) % 4), pick(0, 7));
+        case (opcodes[k])
+          WRITE: op = write_op(pick(0, 15), addr, random_mask());
+          WRITE_RELEASE: op = make_op(WRITE_RELEASE, pick(0, 15), addr);
+          default: op = atomic_op(opcodes[k], pick(0, 15), addr, limit_value(),
+                                  chance(50) ? u_score.model_word(addr) : random64(), 0);
+        endcase
+        early_beat_case(op, ctrl % 4, ctrl, latency);
+        if (latency > worst) worst = latency;
+      end
+    end
+    reg_write(REG_CTRL, 32'd2, 2'd0);
+  endtask
+
   task automatic test_latency();
     longint latency;
     longint worst;
@@ -975,6 +1112,8 @@ module aoe_tb;
       latency_case(op, k != 4 && k != 7, k == 2 || k == 8 ? 4'b1000 : k == 5 ? 4'b0100 : 4'b0001, latency);
       if (latency > worst) worst = latency;
     end
+    latency_sweep(latency);
+    if (latency > worst) worst = latency;
     $display("FIGURE latency_cycles %0d", worst);
     check_counters();
     tests_done++;
@@ -2557,9 +2696,9 @@ module aoe_tb;
     clk_low_ns = real'(int'(period_ns * 1000.0)) / 1000.0 - clk_high_ns;
     // about four times what each run needs
     case (test)
-      "lookups", "latency": watchdog_ns = 20000.0;
-      "random": watchdog_ns = 80000.0;
-      "conflicts": watchdog_ns = 120000.0;
+      "lookups": watchdog_ns = 20000.0;
+      "latency", "random": watchdog_ns = 80000.0;
+      "conflicts", "workload": watchdog_ns = 120000.0;
       default: watchdog_ns = 40000.0;
     endcase
     $display("run %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
