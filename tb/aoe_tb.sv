@@ -1006,20 +1006,34 @@ module aoe_tb;
     end
   endtask
 
-  // writes to one line of one stream, a header a cycle, behind atomics of the same slice that
-  // keep command credits out, so that the line is held open and fills
-  // Each write's bytes differ from those of the others at every position, so that the scoreboard
-  // can tell how many writes a request carries.
-  task automatic merge_burst(input int slice, input int stream, input int held, input int count, output logic [45:0] line);
+  // Memory holds its credits while writes in the other slices take the mem_req credits and six
+  // writes fill the slice's command queue. Merging is off meanwhile, so that no filler line is
+  // held and the slice is left with no open line.
+  task automatic back_up(input int slice, input int stream);
+    reg_write(REG_CTRL, 32'd0, 2'd0);
+    u_fabric.hold(1);
+    for (int i = 0; i < 6; i++) begin
+      /* verilator unroll_disable */
+      for (int k = 1; k < 4; k++) add(write_op(stream, word_of(line_in((slice + k) % 4), pick(0, 7)), ALL_ONES));
+      send(0);
+    end
+    wait_requests(16, 200);
+    for (int i = 0; i < 6; i++) send_one(write_op(stream, word_of(line_in(slice), pick(0, 7)), random_mask()), 0);
+    wait_link(100);
+  endtask
+
+  // Writes to one line of one stream, a header a cycle, queued behind a backed-up command queue;
+  // once memory returns its credits the slice holds the line open and it fills. Each write's bytes
+  // differ from those of the others at every position, so that the scoreboard can tell how many
+  // writes a request carries.
+  task automatic merge_burst(input int slice, input int stream, input int threshold, input int count,
+                             output logic [45:0] line, output int first);
     logic [511:0] base;
+    back_up(slice, (stream + 1) % 16);
+    reg_write(REG_CTRL, 32'(threshold), 2'd0);
     line = line_in(slice);
     base = random_data();
-    for (int i = 0; i < 3; i++)
-      add(atomic_op(FADD, stream, word_of(line_in(slice), pick(0, 7)), random64(), 64'd0, 0));
-    send(0);
-
-    // lines held open ahead of the burst stay open while it fills a later entry
-    for (int i = 0; i < held; i++) send_one(write_op(stream, word_of(line_in(slice), pick(0, 7)), random_mask()), 0);
+    first = u_score.op_count();
     for (int i = 0; i < count; i++) begin
       op_t op;
       /* verilator unroll_disable */
@@ -1028,6 +1042,8 @@ module aoe_tb;
       op.mode = AHEAD;
       send_one(op, 0);
     end
+    wait_cycles(20);
+    u_fabric.hold(0);
   endtask
 
   // a release and a fence behind the writes of a stream finish only when every write was counted
@@ -1036,42 +1052,77 @@ module aoe_tb;
     send_one(make_op(FENCE, stream, '0), 0);
   endtask
 
-  // every hold threshold from 8 to 15 holds a line while command credits are out, and a held
-  // line takes exactly 15 merges before it is closed
+  // Every threshold reads back as written, and 3 to 15 act as 2. An idle slice holds no line, so
+  // writes to one line a header a cycle go out one by one at the uncontended latency. Behind a
+  // backed-up queue the slice holds the line, which takes exactly 15 merges before it is closed,
+  // and at threshold 0 the same writes go out one by one. Threshold 1 would hold a line only with
+  // no free credit, while the line needs one for its close, so it is left out there.
   task automatic merge_thresholds();
     logic [45:0] line;
+    int first;
     int largest;
     int merged_before;
-    for (int t = 8; t < 16; t++) begin
+    for (int t = 0; t < 16; t++) begin
       /* verilator unroll_disable */
-      reg_write(REG_CTRL, 32'(t), 2'd0);
-      reg_expect(REG_CTRL, 32'(t), 32'hF);
       for (int k = 0; k < 2; k++) begin
         int slice;
         /* verilator unroll_disable */
         slice = k == 0 ? 0 : 1 + t % 3;
-        drain(4000, "writes before a merge burst");
+
+        // idle slice
+        drain(4000, "writes before an idle burst");
+        reg_write(REG_CTRL, 32'(t), 2'd0);
+        reg_expect(REG_CTRL, 32'(t), 32'hF);
+        merged_before = u_score.merged_requests;
+        line = line_in(slice);
+        first = u_score.op_count();
+        for (int i = 0; i < 8; i++) begin
+          op_t op;
+          /* verilator unroll_disable */
+          op = write_op(t, word_of(line, pick(0, 7)), random_mask());
+          op.mode = AHEAD;
+          send_one(op, 0);
+        end
+        drain(2000, "idle burst");
+        check(u_score.merged_requests == merged_before,
+              $sformatf("writes to one line merged in the idle slice %0d with the hold threshold at %0d", slice, t));
+        check(u_score.latency(first) >= 1 && u_score.latency(first) <= 7,
+              $sformatf("a write to the idle slice %0d with the hold threshold at %0d sent on mem_req %0d cycles after its header, seven expected",
+                        slice, t, u_score.latency(first)));
+
+        // backed-up slice
+        if (t == 1) continue;
         void'(u_score.take_largest_group());
         merged_before = u_score.merged_requests;
-        merge_burst(slice, t, t % 2, 24, line);
+        merge_burst(slice, t, t, 24, line, first);
         release_and_fence(slice, t);
         drain(4000, "merge burst");
         largest = u_score.take_largest_group();
-        check(u_score.merged_requests > merged_before,
-              $sformatf("no write merged in slice %0d with the hold threshold at %0d", slice, t));
-        check(largest == 16, $sformatf("24 writes to one held line in slice %0d with the hold threshold at %0d: the largest request carries %0d writes, 16 expected",
-                                       slice, t, largest));
+        if (t == 0) begin
+          check(u_score.merged_requests == merged_before && largest == 1,
+                $sformatf("writes to one line merged in the backed-up slice %0d with the hold threshold at zero", slice));
+        end else begin
+          check(u_score.merged_requests > merged_before,
+                $sformatf("no write merged in the backed-up slice %0d with the hold threshold at %0d", slice, t));
+          check(largest == 16, $sformatf("24 writes to one held line in slice %0d with the hold threshold at %0d: the largest request carries %0d writes, 16 expected",
+                                         slice, t, largest));
+        end
       end
     end
     for (int s = 0; s < 4; s++) reg_expect(REG_SLICE + 8'(2 * s), 32'(u_score.slice_merges(s)), '1);
   endtask
 
   // two slices merge at once, so that merge copies fall in consecutive cycles while data
-  // beats keep arriving
+  // beats keep arriving; both start backed up
   task automatic merge_pair(input int first, input int second, input int stream);
     logic [511:0] base;
     int slices[2];
+    int merges_before[2];
     slices = '{first, second};
+    back_up(first, stream);
+    for (int i = 0; i < 6; i++) send_one(write_op(stream, word_of(line_in(second), pick(0, 7)), random_mask()), 0);
+    reg_write(REG_CTRL, 32'd15, 2'd0);
+    for (int k = 0; k < 2; k++) merges_before[k] = u_score.slice_merges(slices[k]);
     base = random_data();
     for (int group = 0; group < 100; group++) begin
       logic [45:0] lines[2];
@@ -1086,32 +1137,59 @@ module aoe_tb;
         end
         send(0);
       end
+      if (group == 0) begin
+        wait_cycles(20);
+        u_fabric.hold(0);
+      end
       @(posedge clk);
       wait_queue(8);
     end
     drain(4000, "merge pair");
+    for (int k = 0; k < 2; k++) begin
+      $display("merge pair: %0d merges in slice %0d", u_score.slice_merges(slices[k]) - merges_before[k], slices[k]);
+      check(u_score.slice_merges(slices[k]) - merges_before[k] >= 100,
+            $sformatf("100 groups of 16 writes took %0d merges in slice %0d", u_score.slice_merges(slices[k]) - merges_before[k],
+                      slices[k]));
+    end
   endtask
 
-  // Slice s holds a line open and takes three merges, a header a cycle, right behind a merge in
-  // slice x, so that merge copies would fill four cycles in a row if nothing kept them apart. The
-  // data beat of a write to slice y comes last and may be taken as the first copy starts, and the
-  // write then reads its slot as early as the pipeline allows. Offset 0 offers that beat with its
-  // header beat, and offset k offers it k - 1 cycles after the header beat is taken.
-  // With the hold threshold at 4 an idle slice sends its first write at once, and the credit that
-  // this write keeps out makes the slice hold its next line open.
-  task automatic merge_race(input int s, input int offset);
+  // Slice s holds a line open and takes three merges right behind a merge in slice x, so that
+  // merge copies would fill four cycles in a row if nothing kept them apart. The data beat of a
+  // write to slice y comes last and may be taken as the first copy starts, and the write then
+  // reads its slot as early as the pipeline allows.
+  // Slices x and s hold their lines only with their command queues backed up, so memory holds its
+  // credits while slice z takes them all and filler writes leave x and s two free command credits
+  // each. The first write of each then leaves one, and the line behind it is held; the merges
+  // wait for the credits that come back once memory returns its own, and reach the top's queues
+  // right behind the fillers. The late write goes lead cycles after that, and offset 0 offers its
+  // beat with its header beat, offset k k - 1 cycles after the header beat is taken.
+  task automatic merge_race(input int s, input int lead, input int offset);
     int x;
     int y;
+    int z;
     int merged_before;
     logic [45:0] lines[5];
     op_t ops[8];
     op_t late_write;
     x = (s + 3) % 4;
     y = (s + 1) % 4;
+    z = (s + 2) % 4;
     drain(2000, "traffic before a merge race");
     merged_before = u_score.merged_requests;
     for (int k = 0; k < 4; k++) lines[k] = line_in(k % 2 == 0 ? x : s);
     lines[4] = line_in(y);
+
+    // slice z takes the memory credits, fillers back up x and s
+    u_fabric.hold(1);
+    for (int i = 0; i < 16; i++) send_one(write_op(z, word_of(line_in(z), pick(0, 7)), ALL_ONES), 0);
+    wait_requests(16, 200);
+    for (int i = 0; i < 4; i++) begin
+      /* verilator unroll_disable */
+      add(write_op(x, word_of(line_in(x), pick(0, 7)), random_mask()));
+      add(write_op(s, word_of(line_in(s), pick(0, 7)), random_mask()));
+      send(0);
+    end
+    wait_link(100);
 
     // first writes, lines held open, then the merges, all with their beats ahead
     ops[0] = write_op(x, word_of(lines[0], pick(0, 7)), random_mask());
@@ -1122,7 +1200,6 @@ module aoe_tb;
     for (int k = 5; k < 8; k++) ops[k] = write_op(s, word_of(lines[3], pick(0, 7)), random_mask());
     foreach (ops[k]) queue_beat_ahead(ops[k]);
     while (u_link.beats_waiting() > 0) @(posedge clk);
-    wait_cycles(20);
 
     // one header beat a cycle
     add(ops[0]);
@@ -1135,6 +1212,10 @@ module aoe_tb;
       add(ops[k]);
       send_lanes(0, 4'b0001, 1);
     end
+    wait_link(100);
+    wait_cycles(10);
+    u_fabric.hold(0);
+    wait_cycles(lead);
     late_write = write_op(y, word_of(lines[4], pick(0, 7)), random_mask());
     late_write.mode = offset == 0 ? WITH : AFTER;
     late_write.delay = offset == 0 ? 0 : offset - 1;
@@ -1142,30 +1223,34 @@ module aoe_tb;
     drain(2000, "merge race");
 
     check(u_score.merged_requests >= merged_before + 2,
-          $sformatf("merge race, slice %0d, offset %0d: %0d merged requests, at least two expected", s, offset,
-                    u_score.merged_requests - merged_before));
+          $sformatf("merge race, slice %0d, lead %0d, offset %0d: %0d merged requests, at least two expected", s, lead,
+                    offset, u_score.merged_requests - merged_before));
     for (int k = 0; k < 5; k++)
       check(u_fabric.peek_line(lines[k]) === u_score.model_line(lines[k]),
-            $sformatf("merge race, slice %0d, offset %0d: line %h holds %h, expected %h", s, offset, lines[k],
-                      u_fabric.peek_line(lines[k]), u_score.model_line(lines[k])));
+            $sformatf("merge race, slice %0d, lead %0d, offset %0d: line %h holds %h, expected %h", s, lead, offset,
+                      lines[k], u_fabric.peek_line(lines[k]), u_score.model_line(lines[k])));
   endtask
 
-  // every slice in the place of s, at five offsets of the last beat
+  // every slice in the place of s, the late write at every lead across the copies
   task automatic merge_races();
-    reg_write(REG_CTRL, 32'd4, 2'd0);
+    reg_write(REG_CTRL, 32'd2, 2'd0);
     for (int s = 0; s < 4; s++) begin
       /* verilator unroll_disable */
-      for (int offset = 0; offset < 5; offset++) begin
+      for (int lead = 0; lead < 16; lead++) begin
         /* verilator unroll_disable */
-        merge_race(s, offset);
+        merge_race(s, lead, lead % 3);
       end
     end
   endtask
 
   // groups of 16 writes to a line, back to back in one slice, until its merge counter has
   // passed 2^11; the slices take turns here, and merge_pair runs two at once
+  // The slice starts backed up. Merges then keep it so, since the top starts no merge in the
+  // cycle after another and the slice sends one a cycle.
   task automatic merge_stream(input int slice, input int stream);
     logic [511:0] base;
+    back_up(slice, stream);
+    reg_write(REG_CTRL, 32'd15, 2'd0);
     base = random_data();
     for (int group = 0; group < 400 && u_score.slice_merges(slice) < 2100; group++) begin
       logic [45:0] line;
@@ -1179,6 +1264,10 @@ module aoe_tb;
         op.mode = AHEAD;
         send_one(op, 0);
       end
+      if (group == 0) begin
+        wait_cycles(20);
+        u_fabric.hold(0);
+      end
       @(posedge clk);
       wait_queue(8);
     end
@@ -1188,8 +1277,8 @@ module aoe_tb;
           $sformatf("a stream of 16-write groups left %0d merges counted in slice %0d", u_score.slice_merges(slice), slice));
   endtask
 
-  // three lines of one slice held open at once while memory returns no credits, then closed
-  // one at a time with merges in between once the credits come back
+  // writes to three lines of one slice while memory returns no credits, so that its queue backs
+  // up and one of the lines is held open; the rest merge or wait until the credits come back
   task automatic open_lines(input int slice, input int stream);
     logic [45:0] lines[3];
     logic [511:0] base;
@@ -1276,6 +1365,8 @@ module aoe_tb;
   // In slice 0 and stream 1, write A is held open while the slice's command credits sit below the
   // threshold, release B to another line waits for A's epoch, and an FADD to B's line is blocked on
   // B's entry. Once memory returns its credits, A must close, B must go and the FADD must follow.
+  // Five queued writes leave A one free credit, the only level at which a line is held. A merge
+  // into A needs a second one, so with merge_first it comes only as the credits return.
   task automatic held_close_under_block(input int threshold, input int queued, input bit merge_first, input int gap);
     logic [45:0] a_line;
     logic [45:0] b_line;
@@ -1350,6 +1441,17 @@ module aoe_tb;
     reg_write(REG_CTRL, 32'd2, 2'd0);
   endtask
 
+  // memory holds its credits for a while, and the caller goes on meanwhile
+  task automatic hold_credits(input int cycles);
+    u_fabric.hold(1);
+    fork
+      begin
+        wait_cycles(cycles);
+        u_fabric.hold(0);
+      end
+    join_none
+  endtask
+
   task automatic test_conflicts();
     int slice;
     int set;
@@ -1398,10 +1500,10 @@ module aoe_tb;
     end
     drain(5000, "writes behind atomics");
 
-    // merges into lines held open while memory holds its credits back
+    // merges into lines held open while memory returns its credits late
     reg_write(REG_CTRL, 32'd2, 2'd0);
     merged_before = u_score.merged_requests;
-    u_fabric.configure(3, 20, 24, 40);
+    u_fabric.configure(3, 20, 40, 60);
     merge_traffic(24);
     drain(20000, "merges under back-pressure");
     merged_after = u_score.merged_requests;
@@ -1409,22 +1511,24 @@ module aoe_tb;
     check(merged_after > merged_before, "no write merged into a line held open under memory back-pressure");
     for (int s = 0; s < 4; s++) reg_expect(REG_SLICE + 8'(2 * s), 32'(u_score.slice_merges(s)), '1);
 
-    // a credit hold, then threshold zero turns merging off
-    u_fabric.hold(1);
-    merge_traffic(4);
-    wait_cycles(300);
-    u_fabric.hold(0);
+    // a credit hold, then the same with threshold zero, which turns merging off
+    merged_before = u_score.merged_requests;
+    hold_credits(300);
+    merge_traffic(8);
     drain(20000, "merges behind a credit hold");
+    $display("%0d merged write requests behind a credit hold", u_score.merged_requests - merged_before);
     reg_write(REG_CTRL, 32'd0, 2'd0);
     reg_expect(REG_CTRL, 32'd0, 32'hF);
     merged_before = u_score.merged_requests;
+    hold_credits(300);
+    merge_traffic(8);
     merge_traffic(16);
     drain(20000, "writes with merging off");
     check(u_score.merged_requests == merged_before, "writes merged with the hold threshold at zero");
     reg_write(REG_CTRL, 32'd2, 2'd0);
     u_fabric.configure(3, 20, 1, 4);
 
-    // long merges at every threshold with bit 3 set, and lines held open together
+    // every threshold, then long merges behind backed-up queues
     merge_thresholds();
     reg_write(REG_CTRL, 32'd15, 2'd0);
     for (int k = 0; k < 6; k++) open_lines(k % 4, 8 + k);
@@ -1434,10 +1538,10 @@ module aoe_tb;
     reg_write(REG_CTRL, 32'd2, 2'd0);
 
     // a held line closes while a header behind it is blocked on a release that waits for it
-    held_close_under_block(2, 3, 0, 10);
-    held_close_under_block(2, 3, 0, 0);
-    held_close_under_block(3, 2, 1, 10);
-    held_close_under_block(15, 1, 1, 0);
+    held_close_under_block(2, 5, 0, 10);
+    held_close_under_block(2, 5, 0, 0);
+    held_close_under_block(3, 5, 1, 10);
+    held_close_under_block(15, 5, 1, 0);
 
     reg_read(REG_SLICE + 8'(2 * slice + 1), blocks);
     check(blocks[15:0] != 0, $sformatf("SLICE_BLOCKS of slice %0d did not move after conflicts in one set", slice));
@@ -1826,7 +1930,9 @@ module aoe_tb;
   // Slice s holds seven FADDs whose reads return one a cycle, while 24 releases of streams 0 to 7
   // fill its release queue behind atomics of those streams in the other slices, whose reads take
   // 400 cycles. With stalled set, a release of stream 8 and a write behind it then wait at the
-  // lookup for room in the queue. Operations are numbered from first in the order sent.
+  // lookup for room in the queue. Stream 8 has a slow atomic in another slice too, because a
+  // release whose stream has nothing outstanding skips the queue and would not stall. Operations
+  // are numbered from first in the order sent.
   task automatic full_release_queue(input int s, input bit stalled, output longint offsets[7]);
     int first;
     int fadd;
@@ -1839,17 +1945,17 @@ module aoe_tb;
     drain(4000, "traffic before a full release queue");
     wait_cycles(20);
     first = u_score.op_count();
-    fadd = first + 8;
-    late_write = first + 40;
+    fadd = first + 9;
+    late_write = first + 41;
 
-    // atomics of streams 0 to 7 in the other slices, with slow reads
+    // atomics of streams 0 to 8 in the other slices, with slow reads
     u_fabric.configure(400, 400, 1, 3);
-    for (int j = 0; j < 8; j++) begin
+    for (int j = 0; j < 9; j++) begin
       /* verilator unroll_disable */
       add(atomic_op(FADD, j, word_of(line_in((s + 1 + j % 3) % 4), pick(0, 7)), random64(), 64'd0, 0));
-      if (staged == 4) send(0);
+      if (staged == 4 || j == 8) send(0);
     end
-    wait_requests(8, 200);
+    wait_requests(9, 200);
 
     // seven FADDs in slice s, one set each
     u_fabric.configure(150, 150, 1, 3);
@@ -2111,6 +2217,7 @@ module aoe_tb;
     real widths[5];
     real phases[5];
     logic [45:0] line;
+    int first;
     int largest;
     op_t op;
     logic [1:0] status;
@@ -2180,9 +2287,11 @@ module aoe_tb;
     reset_between_header_and_beat();
 
     // a reset while a line is held open with merges, then merges into a new line after it
-    reg_write(REG_CTRL, 32'd15, 2'd0);
-    merge_burst(0, 5, 1, 24, line);
-    wait_cycles(20);
+    merge_burst(0, 5, 15, 24, line, first);
+    wait_cycles(30);
+    check(u_score.write_request_at(first) < 0 && u_score.op_count() >= first + 10,
+          $sformatf("no line held open with merges at the reset: %0d headers of the burst taken, its first write sent in cycle %0d",
+                    u_score.op_count() - first, u_score.write_request_at(first)));
     @(posedge ring_clk);
     #(0.8);
     assert_reset();
@@ -2192,9 +2301,8 @@ module aoe_tb;
     release_reset();
     wait_ready(200);
     reg_expect(REG_CTRL, 32'h2, '1);
-    reg_write(REG_CTRL, 32'd15, 2'd0);
     void'(u_score.take_largest_group());
-    merge_burst(0, 5, 1, 24, line);
+    merge_burst(0, 5, 15, 24, line, first);
     release_and_fence(0, 5);
     drain(4000, "merges after a reset");
     largest = u_score.take_largest_group();
