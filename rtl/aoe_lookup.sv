@@ -67,7 +67,8 @@ module aoe_lookup
 
   localparam int WAYS = 4;
   localparam int SETS = 64;
-  localparam int OPEN_LINES = 4;
+  localparam int OPEN_LINES = 1;
+  localparam int OPEN_INDEX_BITS = OPEN_LINES > 1 ? $clog2(OPEN_LINES) : 1;
   localparam logic [3:0] MERGE_LIMIT = 4'd15;
   localparam logic [2:0] COMMAND_CREDITS = 3'(CMD_DEPTH);
   localparam logic [2:0] COMPLETION_CREDITS = 3'(CPL_DEPTH);
@@ -356,20 +357,20 @@ module aoe_lookup
   logic [OPEN_LINES-1:0] open_full;
   logic [OPEN_LINES-1:0] open_taken;
   logic [OPEN_LINES-1:0] open_closing;
-  logic [1:0] open_free_index;
+  logic [OPEN_INDEX_BITS-1:0] open_free_index;
   logic open_space;
   logic [6:0] match_slot;
   logic hold;
   logic merge;
   logic grant_close;
-  logic [1:0] close_index;
-  logic [1:0] decision_close_index;
+  logic [OPEN_INDEX_BITS-1:0] close_index;
+  logic [OPEN_INDEX_BITS-1:0] decision_close_index;
 
   always_comb begin
-    open_free_index = 2'd0;
+    open_free_index = '0;
     for (int k = OPEN_LINES - 1; k >= 0; k--) begin
       if (!open_valid[k]) begin
-        open_free_index = 2'(k);
+        open_free_index = OPEN_INDEX_BITS'(k);
       end
     end
   end
@@ -380,8 +381,8 @@ module aoe_lookup
     logic entry_clk;
     open_line_t entry;
 
-    assign open_taken[k] = hold && open_free_index == 2'(k);
-    assign open_closing[k] = grant_close && close_index == 2'(k);
+    assign open_taken[k] = hold && open_free_index == OPEN_INDEX_BITS'(k);
+    assign open_closing[k] = grant_close && close_index == OPEN_INDEX_BITS'(k);
 
     aoe_icg u_icg (
       .clk         (clk),
@@ -477,10 +478,10 @@ module aoe_lookup
   assign background_requests = {release_request, atomic_request, close_request};
 
   always_comb begin
-    close_index = 2'd0;
+    close_index = '0;
     for (int k = OPEN_LINES - 1; k >= 0; k--) begin
       if (close_requests[k]) begin
-        close_index = 2'(k);
+        close_index = OPEN_INDEX_BITS'(k);
       end
     end
   end
