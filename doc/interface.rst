@@ -262,14 +262,15 @@ The hold threshold sets when a new write line is held open to take merges:
 a slice holds it open only while it has fewer free command credits than the threshold.
 Each slice has six command credits, and a credit is out for five cycles from the slice's decision,
 so two stay free while a slice sends a command every cycle.
-A threshold above 2 therefore acts as 2, and a slice holds lines only while its commands back up
-behind the memory side.
-A merge needs a free command credit beyond the one that each held line keeps for its close.
+A threshold above 2 acts as 2, so a slice holds lines only while its commands back up behind the memory side.
+A held line keeps a free command credit for its close, and a new line is held only if a free credit beyond
+those kept remains, so a slice holds at most one line open, and a threshold of 1 holds none.
+A merge needs a free command credit beyond the one that the held line keeps.
 A held line is closed once the slice has more free command credits than the threshold (or all six),
 when a header is blocked on it, or after 15 merges, so a release or fence behind it waits only
 for the memory side to drain.
 A threshold of zero turns merging off.
-Writing zero also closes the lines held open, and no write accepted after the reply merges.
+Writing zero also closes a line held open, and no write accepted after the reply merges.
 
 Scan (west edge)
 ----------------

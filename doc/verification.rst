@@ -26,9 +26,9 @@ A run passes only if it made checks and none failed; a watchdog ends a run that 
 ========================= ===============================================================================
 Run                       What it covers
 ========================= ===============================================================================
-+test=workload            Sustained writes, one 64-byte beat a cycle; FIGURE write_bytes_per_cycle; activity for power
++test=workload            Sustained writes (below); FIGURE write_bytes_per_cycle; a mixed workload for power
 +test=lookups             Four beats of four headers to four slices on an idle block; FIGURE lookups_per_cycle
-+test=latency             Uncontended write and atomic; FIGURE latency_cycles
++test=latency             Uncontended requests of every kind at every hold threshold (below); FIGURE latency_cycles
 +test=conflicts           Back-to-back headers to one set in both banks, a write behind an atomic, merges under back-pressure, a data beat taken as merge copies start
 +test=atomics             Every atomic at its value limits, CAS equal and unequal, acquire
 +test=ordering            Releases and fences under random memory latency, a data beat ahead of a fence
@@ -40,8 +40,20 @@ Run                       What it covers
 +test=random +seed=1      Mixed random traffic over every opcode and colliding lines
 ========================= ===============================================================================
 
-The three figures on the RTL are 64.0 bytes a cycle, 4.0 lookups a cycle and 7 cycles
-(signoff run with ``--only bench`` at both levels, commit 9185c2e and later).
+The workload run offers one header beat a cycle, holding a single WRITE in lane 0, with its data beat in the same
+cycle, random streams and byte masks, while the fabric returns each mem_req and mem_wr credit one cycle after its
+beat and nothing is read.
+It measures nine cases: consecutive lines L, L+1, L+2 and so on from a multiple of 256 (64 lines a tag and a value of
+line[7:6], so one slice), random lines of one slice, and random lines of all four slices, each at hold threshold 0,
+at the reset value 2 and at 15, the largest that CTRL takes.
+Each case is measured over 2,000 cycles after 400 of warm-up, and must take one beat a cycle.
+FIGURE write_bytes_per_cycle is 64 bytes times the lowest of the nine rates.
+
+The latency run times ten single headers at the reset threshold, with the beat ahead or with the header, and then,
+at every threshold from 0 to 15, one WRITE, one WRITE_RELEASE whose stream has nothing outstanding and each of the
+seven atomics on an idle block, the data beat taken two cycles before the header.
+Over the sweep each opcode meets every lane and every slice.
+Each case must reach mem_req in seven cycles, and FIGURE latency_cycles is the largest of the 154.
 
 Mutants and coverage
 --------------------

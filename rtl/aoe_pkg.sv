@@ -55,9 +55,9 @@ package aoe_pkg;
 
   // A command or completion credit spent at a slice's decision edge is back in its counter
   // five edges later, so at one command a cycle four credits are always out. The hold
-  // threshold is capped at the credits left then, to avoid holding lines at full rate.
-  localparam int CREDIT_LOOP = 5;
-  localparam int HOLD_THRESHOLD_MAX = CMD_DEPTH - CREDIT_LOOP + 1;
+  // threshold is capped at the two that CMD_DEPTH leaves free then, to avoid holding lines
+  // at full rate.
+  localparam int HOLD_THRESHOLD_MAX = 2;
 
   // release-queue depth, 16 to 40 in steps of 8; kept here rather than on aoe_slice, because
   // the top reads the partition as a hardened block, and a block's views carry no parameters
