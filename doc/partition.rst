@@ -109,7 +109,7 @@ rd_valid             in   1     The word of an atomic's read returns; always acc
 rd_atag              in   3     Atomic entry
 rd_data              in   64    Old value of the word
 ord_drained          in   64    Bit 4s+e: epoch e is the oldest live epoch of stream s
-cfg_hold_threshold   in   4     CTRL bits 3:0, at most 2
+cfg_hold_threshold   in   2     Hold threshold, CTRL bits 3:0 capped at 2
 sts_merges           out  16    Writes merged, modulo 2^16
 sts_blocks           out  16    Cycles with a blocked header, modulo 2^16
 sts_parity_error     out  1     A table entry read with bad parity was seen; held until reset

@@ -20,7 +20,7 @@ module aoe_lookup
 
   input  logic        cmd_credit,
   input  logic        cpl_credit,
-  input  logic [3:0]  hold_threshold,
+  input  logic [1:0]  hold_threshold,
 
   input  logic        atomic_free,
   input  logic        atomic_ready,
@@ -449,11 +449,11 @@ module aoe_lookup
   logic close_all;
 
   assign spare_ok = command_spare != 3'd0;
-  assign hold_wanted = {1'b0, command_credits} < hold_threshold;
+  assign hold_wanted = command_credits < {1'b0, hold_threshold};
 
   // a held line closes only above the threshold, so that the credit a merge needs
   // (one beyond each line's reserve) is ever there while the line is still open
-  assign close_all = {1'b0, command_credits} > hold_threshold || command_credits == COMMAND_CREDITS;
+  assign close_all = command_credits > {1'b0, hold_threshold} || command_credits == COMMAND_CREDITS;
 
   // closes, atomics and releases take turns at the command slot and win over the header,
   // unless the header lost the slot in the last cycle

@@ -8,7 +8,7 @@ module aoe_regs (
   output logic        reg_done,
   output logic [31:0] reg_rdata,
   output logic        reg_unmapped,
-  output logic [3:0]  hold_threshold,
+  output logic [1:0]  hold_threshold,
   input  logic [7:0]  free_slots,
   input  logic [7:0]  cpl_in_use,
   input  logic        parity_error,
@@ -45,7 +45,7 @@ module aoe_regs (
   logic        mapped;
   logic        writable;
 
-  assign hold_threshold = control[3:0] > 4'(aoe_pkg::HOLD_THRESHOLD_MAX) ? 4'(aoe_pkg::HOLD_THRESHOLD_MAX) : control[3:0];
+  assign hold_threshold = control[3:0] > 4'(aoe_pkg::HOLD_THRESHOLD_MAX) ? 2'(aoe_pkg::HOLD_THRESHOLD_MAX) : control[1:0];
 
   // slice s at 0x10+2s (merges) and 0x11+2s (blocks)
   assign slice_address = reg_address[7:3] == ADDR_SLICE_BASE;

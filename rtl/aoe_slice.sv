@@ -43,7 +43,7 @@ module aoe_slice
   input  logic [2:0]    rd_atag,
   input  logic [63:0]   rd_data,
   input  logic [63:0]   ord_drained,
-  input  logic [3:0]    cfg_hold_threshold,
+  input  logic [1:0]    cfg_hold_threshold,
   output logic [15:0]   sts_merges,
   output logic [15:0]   sts_blocks,
   output logic          sts_parity_error,
@@ -66,7 +66,7 @@ module aoe_slice
   logic [2:0] rd_atag_q;
   logic [63:0] rd_data_q;
   logic [63:0] ord_drained_q;
-  logic [3:0] hold_threshold_q;
+  logic [1:0] hold_threshold_q;
 
   // the reset has its own register too, which also takes its fan-out off the port
   always_ff @(posedge clk) begin

@@ -111,7 +111,7 @@ module aoe_top (
   logic [63:0]       rd_data;
 
   // registers and status
-  logic [3:0]        hold_threshold;
+  logic [1:0]        hold_threshold;
   logic [63:0]       slice_merges;
   logic [63:0]       slice_blocks;
   logic [3:0]        parity_errors;
