@@ -570,7 +570,7 @@ module aoe_lookup
                      && (merge_match
                       || (miss && (is_write
                                 || (release_direct && completion_ok)
-                                || (is_atomic && !set_full && atomic_free))));
+                                || (!set_full && atomic_free))));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

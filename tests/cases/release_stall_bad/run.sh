@@ -14,7 +14,7 @@ files=$(python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print(' 
 
 # a release stalled on a full queue still takes the command slot after a background command
 mkdir -p "$work/stalled_release/rtl"
-sed 's/assign slot_to_header = lookup_valid \&\& !is_release \&\& /assign slot_to_header = lookup_valid \&\& /' \
+sed '/^ *\&\& (!is_release || (release_direct \&\& completion_ok))$/d' \
   "$root/rtl/aoe_lookup.sv" > "$work/stalled_release/rtl/aoe_lookup.sv"
 # the release queue never reports itself full
 mkdir -p "$work/queue_never_full/rtl"
