@@ -170,7 +170,11 @@ There is no spare cycle, and splitting one stage would require removing another.
 The slice input is a four-header buffer that a header passes straight through when it is empty, which keeps edge 1.
 A single input register would let a slice take a header only every second or third cycle,
 because a credit takes that long to return to the top.
-The top's command and completion queues are four deep for the same reason.
+A command or completion credit spent at edge 3 is counted again at edge 8, after the slice's output register, the
+top's grant and credit register and the slice's credit input register, so a slice needs five credits to send a
+command every cycle.
+It has six of each, and the top's command and completion queues are six deep, which leaves two credits free at
+full rate for the hold threshold to compare against.
 
 Hardest path
 ~~~~~~~~~~~~

@@ -64,8 +64,13 @@ Its mutation check passes at both levels. At commit 8ebccf4, aoe_slice caught 27
 With the checks of the second review added (commit 6ac289c), aoe_slice caught 26 of 30 and 14 of 20, and aoe_top
 30 of 30 and 17 of 20 (the draw differs from run to run).
 The first draw at aoe_slice caught only 19 of 30, and the conflicts, atomics and reset runs then gained stimulus
-that fills every set and way of every slice under slow memory, uses hold thresholds 8 to 15 and lines of 16 merges,
-keeps all eight atomic entries busy, walks the signed and unsigned limits bit by bit, and resets with a line held open.
+that fills every set and way of every slice under slow memory, takes lines of 16 merges, keeps all eight atomic
+entries busy, walks the signed and unsigned limits bit by bit, and resets with a line held open.
+A slice holds a line only while its command queue is backed up, so the merge checks first back it up: with merging
+off, the fabric holds its credits, writes to the other slices use up the 16 mem_req credits, and six writes fill the
+slice's queue, before the threshold under test is written and the writes to the held line follow.
+The conflicts run does this at every threshold from 0 to 15 on two slices, and requires exactly 15 merges into the
+held line at 2 to 15, none at 0 and 1, and an idle slice to merge nothing at any threshold.
 The conflicts run also merges in two slices at once, which exposed a defect: a MERGE could read a slot whose data
 beat still waited in the link_wr port register; merges now never run back to back.
 
@@ -81,13 +86,6 @@ inverted.
 
    * - Survivor at aoe_slice
      - Why no run fails
-   * - Close select and merge count of the fourth open line
-     - The fourth line is never held open.
-       A held line keeps a command credit for its close, so a fourth hold needs all four credits free, and with all
-       four free every held line asks to close and wins the slot.
-       The header takes the slot from a waiting close only in the cycle after losing it to a background command,
-       and by then either a held line has closed or a credit is out.
-       In a copy of the RTL that reports the fourth entry valid, no run set it.
    * - Issue index of the atomic unit held
      - It gives cmd_atag of WB and DONE commands.
        The top copies cmd_atag only into the read tag of mem_req_hdr, which a write request clears,
@@ -95,11 +93,6 @@ inverted.
    * - Clock of release queue entry 10 taken from its gate's latch alone
      - The entry loads at the falling edge of the cycle in which it is pushed, with the same data, and no command
        reads an entry in that cycle. The outputs are those of the design in every run.
-   * - Reset of the third open line's merge count
-     - The count of a line is read only while the line is open, and taking the line clears it in the same cycle.
-       A count that survives a reset therefore sits on a free line until it is cleared.
-       With 9 forced into the count of line 2 of every slice after each reset, the outputs are those of the
-       design in every run.
    * - Turn among the atomic entries, and the header's priority held at zero
      - The order of write-backs to different lines and the latency of a header under load change.
        The Interface chapter leaves both free and the lookup model treats the choice as free, so no check is written

@@ -1194,8 +1194,8 @@ module aoe_tb;
   // Every threshold reads back as written, and 3 to 15 act as 2. An idle slice holds no line, so
   // writes to one line a header a cycle go out one by one at the uncontended latency. Behind a
   // backed-up queue the slice holds the line, which takes exactly 15 merges before it is closed,
-  // and at threshold 0 the same writes go out one by one. Threshold 1 would hold a line only with
-  // no free credit, while the line needs one for its close, so it is left out there.
+  // and at thresholds 0 and 1 the same writes go out one by one. Threshold 1 would hold a line
+  // only with no free credit, while the line needs one for its close.
   task automatic merge_thresholds();
     logic [45:0] line;
     int first;
@@ -1230,16 +1230,15 @@ module aoe_tb;
                         slice, t, u_score.latency(first)));
 
         // backed-up slice
-        if (t == 1) continue;
         void'(u_score.take_largest_group());
         merged_before = u_score.merged_requests;
         merge_burst(slice, t, t, 24, line, first);
         release_and_fence(slice, t);
         drain(4000, "merge burst");
         largest = u_score.take_largest_group();
-        if (t == 0) begin
+        if (t <= 1) begin
           check(u_score.merged_requests == merged_before && largest == 1,
-                $sformatf("writes to one line merged in the backed-up slice %0d with the hold threshold at zero", slice));
+                $sformatf("writes to one line merged in the backed-up slice %0d with the hold threshold at %0d", slice, t));
         end else begin
           check(u_score.merged_requests > merged_before,
                 $sformatf("no write merged in the backed-up slice %0d with the hold threshold at %0d", slice, t));
