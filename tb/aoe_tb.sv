@@ -1835,6 +1835,85 @@ module aoe_tb;
     end
   endtask
 
+  // Slice s has four FADDs in set 40 whose reads take 400 cycles, then four FADDs in sets 0 to 3 whose
+  // reads return one a cycle. With stalled set, a fifth FADD to a new line of set 40 follows them and
+  // waits at the lookup on the full set until a slow write-back has left. Operations are numbered from
+  // first in the order sent.
+  task automatic full_atomic_set(input int s, input bit stalled, output longint offsets[4],
+                                 output longint stalled_taken, output longint stalled_read);
+    int first;
+    int quick;
+    int late;
+    longint first_read;
+    int waited;
+    bit done;
+    u_sink.configure(READY_ALWAYS, 0, 0, 0, seed);
+    drain(4000, "traffic before a full atomic set");
+    wait_cycles(20);
+    first = u_score.op_count();
+    quick = first + 4;
+    late = first + 8;
+
+    // set 40 full of slow atomics
+    u_fabric.configure(400, 400, 1, 3);
+    for (int k = 0; k < 4; k++)
+      add(atomic_op(FADD, k, word_of(line_at(s, 40, random_tag()), pick(0, 7)), random64(), 64'd0, 0));
+    send(0);
+    wait_requests(4, 200);
+
+    // quick atomics, one set each
+    u_fabric.configure(150, 150, 1, 3);
+    for (int k = 0; k < 4; k++)
+      add(atomic_op(FADD, 4 + k, word_of(line_at(s, k, random_tag()), pick(0, 7)), random64(), 64'd0, 0));
+    send(0);
+    if (stalled) send_one(atomic_op(FADD, 8, word_of(line_at(s, 40, random_tag()), pick(0, 7)), random64(), 64'd0, 0), 0);
+
+    waited = 0;
+    done = 0;
+    while (!done && waited < 600) begin
+      @(posedge clk);
+      waited++;
+      done = 1;
+      for (int k = 0; k < 4; k++) done = done && u_score.performed(quick + k);
+    end
+    check(done, $sformatf("slice %0d: quick FADDs not written back 600 cycles after their reads were sent", s));
+    first_read = u_score.request_at(quick);
+    for (int k = 0; k < 4; k++) offsets[k] = u_score.write_request_at(quick + k) - first_read;
+    drain(4000, "a full atomic set");
+    stalled_taken = stalled ? u_score.taken_at(late) - first_read : 0;
+    stalled_read = stalled ? u_score.request_at(late) - first_read : 0;
+    u_fabric.configure(2, 10, 1, 3);
+  endtask
+
+  // An atomic stalled on a full set makes no decision, so it must leave the write-backs of its slice
+  // as they would be without it.
+  task automatic full_atomic_sets();
+    longint alone[4];
+    longint behind[4];
+    longint taken;
+    longint read;
+    longint unused[2];
+    for (int s = 0; s < 4; s++) begin
+      string text;
+      /* verilator unroll_disable */
+      full_atomic_set(s, 0, alone, unused[0], unused[1]);
+      full_atomic_set(s, 1, behind, taken, read);
+      text = "";
+      for (int k = 0; k < 4; k++) text = {text, $sformatf(" %0d/%0d", alone[k], behind[k])};
+      $display("slice %0d, write-backs after the first read, alone/behind a stalled atomic:%s; the atomic taken at %0d, its read at %0d",
+               s, text, taken, read);
+      check(alone[3] - alone[0] == 3,
+            $sformatf("slice %0d: quick write-backs alone left over %0d cycles, not back to back", s, alone[3] - alone[0] + 1));
+      check(taken < 0 && read > behind[3],
+            $sformatf("slice %0d: atomic behind a full set taken %0d and read %0d cycles after the first quick read, not stalled over the write-backs (%0d to %0d)",
+                      s, taken, read, behind[0], behind[3]));
+      for (int k = 0; k < 4; k++)
+        check(behind[k] == alone[k],
+              $sformatf("slice %0d: write-back %0d left %0d cycles after the first read with an atomic stalled on a full set, %0d without",
+                        s, k, behind[k], alone[k]));
+    end
+  endtask
+
   // run 5: atomics at their value limits
   task automatic test_atomics();
     logic [63:0] limits[5];
@@ -1890,6 +1969,7 @@ module aoe_tb;
     u_fabric.configure(40, 120, 1, 3);
     atomic_flood(32);
     drain(8000, "atomics flooding every slice");
+    full_atomic_sets();
 
     // acquire holds the later operations of its stream
     u_fabric.configure(10, 30, 1, 3);

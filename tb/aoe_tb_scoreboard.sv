@@ -231,6 +231,11 @@ module aoe_tb_scoreboard (
     return seq < ops.size() && ops[seq].read_back;
   endfunction
 
+  // cycle in which the link took the operation's header, -1 before it
+  function automatic longint taken_at(int seq);
+    return seq < ops.size() ? ops[seq].taken : -1;
+  endfunction
+
   // cycle of the operation's first request (an atomic's read), -1 before it
   function automatic longint request_at(int seq);
     return seq < ops.size() && ops[seq].requested ? ops[seq].first_request : -1;
