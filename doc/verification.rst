@@ -136,6 +136,18 @@ tests/cases/release_stall_bad/run.sh builds the bench on copies of the RTL with 
 release queue that never reports itself full; each fails the matching check, and the design as it stands passes.
 aoe_top then catches 30 of 30 and 19 of 20, and aoe_slice, whose draw holds neither mutant, 27 of 30 and 15 of 20.
 
+The same rule holds for an atomic that waits on a full set or a full atomic unit, whose header_ready term (a miss
+with a free way and a free atomic entry) was a survivor at aoe_slice once the direct release had changed the
+expression around it.
+The atomics run now fills set 40 of each slice with four FADDs whose reads take 400 cycles, sends four FADDs to
+sets 0 to 3 whose reads return one a cycle 150 cycles later, and runs the case once alone and once with a fifth
+FADD to set 40 right behind them, which waits at the lookup until after the compared write-backs.
+The four write-backs must reach mem_req at the same cycles, counted from the first quick read, in both (159, 160,
+161 and 162 in every slice), and the waiting FADD must have been taken before the first quick read and read only
+after the last compared write-back.
+tests/cases/atomic_stall_bad/run.sh plants the mutant by sed, and the run then fails (write-back 1 at 161 against
+160); the design as it stands passes.
+
 The second mutant, in u_slice0, sets the priority flag also in a cycle with no background grant.
 A header that is ready and does not advance has lost the slot to a background command, unless it is a release that
 waits for room in the queue.

@@ -109,6 +109,6 @@ checks:
 
 # each check fed a bad input; the utilization cases place a fakeregfile_32x46 from the macro set
 test-checks: macros
-	@status=0; for name in scan_shift x_reset flat_timing slvt utilization clock_flat release_stall; do \
+	@status=0; for name in scan_shift x_reset flat_timing slvt utilization clock_flat release_stall atomic_stall; do \
 		echo "== $${name}_bad"; AOE_MACROS=$(AOE_MACROS) bash $(AOE_ROOT)/tests/cases/$${name}_bad/run.sh || status=1; \
 	done; [ $$status -eq 0 ]
