@@ -1,6 +1,7 @@
 AOE_ECO_SOURCE ?= 6_final
 AOE_ECO_DIR ?= eco
 AOE_ECO_MODE ?= repair
+AOE_ECO_TIMING ?= 1
 
 # margins of the Vt swap in ps, below the flow's hold margin because the swap reads extracted wires
 SETUP_SLACK_MARGIN ?= 5
@@ -20,7 +21,8 @@ aoe_eco_orfs = $(call aoe_orfs,$(1)) \
 
 # LEVEL-eco repairs build/LEVEL/$(AOE_ECO_SOURCE).odb against the level's 6_final.spef (5_4_eco),
 # routes the nets that changed (5_5_eco_route), runs ORFS's finish, reads the result's timing
-# (6_eco_timing) and writes its GDS, all in build/LEVEL/$(AOE_ECO_DIR); it needs flow.mk's
+# (6_eco_timing) and writes its GDS, all in build/LEVEL/$(AOE_ECO_DIR); AOE_ECO_TIMING=0 keeps the
+# repair to slew, capacitance and fanout (SLEW_MARGIN on make's command line reaches it); it needs flow.mk's
 # variables, and a margin on make's command line (HOLD_SLACK_MARGIN=12) reaches the repair.
 # AOE_ECO_MODE=vt swaps cells between R, L and SL in place of the repair (5_4_eco_vt); hold misses
 # left after the swaps get delay cells (AOE_ECO_HOLD_CELLS), whose nets 5_5_eco_route routes.
@@ -38,7 +40,8 @@ ifeq ($(AOE_ECO_MODE),vt)
 	fi
 else
 	$$(call aoe_eco_orfs,$(1)) run RUN_SCRIPT=$(AOE_ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		AOE_ECO_SOURCE=$(AOE_BUILD)/$(1)/$(AOE_ECO_SOURCE).odb AOE_ECO_SPEF=$(AOE_BUILD)/$(1)/6_final.spef
+		AOE_ECO_SOURCE=$(AOE_BUILD)/$(1)/$(AOE_ECO_SOURCE).odb AOE_ECO_SPEF=$(AOE_BUILD)/$(1)/6_final.spef \
+		AOE_ECO_TIMING=$(AOE_ECO_TIMING)
 	$$(call aoe_eco_orfs,$(1)) run RUN_SCRIPT=$(AOE_ROOT)/flow/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 endif
 	$$(call aoe_eco_orfs,$(1)) do-finish

@@ -36,21 +36,25 @@ set_dont_use $::env(DONT_USE_CELLS)
 if { [catch { repair_design_helper } message] } {
   utl::warn FLW 960 "design repair in the ECO stopped: $message"
 }
-set delay_cells {}
-if { [info exists ::env(AOE_HOLD_DELAY_CELLS)] && $::env(AOE_HOLD_DELAY_CELLS) ne "" } {
-  set delay_cells [get_lib_cells $::env(AOE_HOLD_DELAY_CELLS)]
-}
-if { [catch { repair_timing_helper -setup } message] } {
-  utl::warn FLW 961 "setup repair in the ECO stopped: $message"
-}
-if { [llength $delay_cells] > 0 } {
-  unset_dont_use $delay_cells
-}
-if { [catch { repair_timing_helper -hold } message] } {
-  utl::warn FLW 962 "hold repair in the ECO stopped: $message"
-}
-if { [llength $delay_cells] > 0 } {
-  set_dont_use $delay_cells
+
+# AOE_ECO_TIMING=0 leaves timing to the layout as routed, so only slew, capacitance and fanout change
+if { $::env(AOE_ECO_TIMING) } {
+  set delay_cells {}
+  if { [info exists ::env(AOE_HOLD_DELAY_CELLS)] && $::env(AOE_HOLD_DELAY_CELLS) ne "" } {
+    set delay_cells [get_lib_cells $::env(AOE_HOLD_DELAY_CELLS)]
+  }
+  if { [catch { repair_timing_helper -setup } message] } {
+    utl::warn FLW 961 "setup repair in the ECO stopped: $message"
+  }
+  if { [llength $delay_cells] > 0 } {
+    unset_dont_use $delay_cells
+  }
+  if { [catch { repair_timing_helper -hold } message] } {
+    utl::warn FLW 962 "hold repair in the ECO stopped: $message"
+  }
+  if { [llength $delay_cells] > 0 } {
+    set_dont_use $delay_cells
+  }
 }
 
 # new and resized cells legalized, their nets routed globally
