@@ -69,6 +69,49 @@ proc aoe_eco_near_pin { shapes } {
   return 0
 }
 
+# guides of the nets to route, by layer, 300 nm around, in the same buckets
+set guide_reach 300
+foreach net $unrouted {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set layer [[$guide getLayer] getName]
+    set x1 [expr { [$box xMin] - $guide_reach }]
+    set y1 [expr { [$box yMin] - $guide_reach }]
+    set x2 [expr { [$box xMax] + $guide_reach }]
+    set y2 [expr { [$box yMax] + $guide_reach }]
+    odb::delete_Rect $box
+    for { set i [expr { $x1 / $bucket_size }] } { $i <= $x2 / $bucket_size } { incr i } {
+      for { set j [expr { $y1 / $bucket_size }] } { $j <= $y2 / $bucket_size } { incr j } {
+        lappend guide_boxes($layer,$i,$j) [list $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+}
+
+proc aoe_eco_in_guides { shapes } {
+  upvar guide_boxes guide_boxes bucket_size bucket_size
+  foreach shape $shapes {
+    if { [lindex $shape 0] eq "via" } {
+      continue
+    }
+    lassign $shape layer x1 y1 x2 y2
+    for { set i [expr { $x1 / $bucket_size }] } { $i <= $x2 / $bucket_size } { incr i } {
+      for { set j [expr { $y1 / $bucket_size }] } { $j <= $y2 / $bucket_size } { incr j } {
+        if { ![info exists guide_boxes($layer,$i,$j)] } {
+          continue
+        }
+        foreach box $guide_boxes($layer,$i,$j) {
+          lassign $box gx1 gy1 gx2 gy2
+          if { $x1 <= $gx2 && $x2 >= $gx1 && $y1 <= $gy2 && $y2 >= $gy1 } {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # A routed net handed to the detailed router as it is gets loaded into every worker and checked
 # there, so the first pass costs as much as a full route (20 minutes at four threads on slice-5),
 # and the repair passes may rip it up. A net that kept its wire therefore goes to the router as
@@ -76,7 +119,10 @@ proc aoe_eco_near_pin { shapes } {
 # detached meanwhile, because the router's write-back destroys the wire of every net, special or
 # not. Nets with M1, M2 or a V1 or V2 cut within reach of a pin to be routed stay routable: with
 # every net held, 153 of the 212 M2 and M3 violations of slice-5's first pass sat at a pin of a
-# rerouted net, where only that net could give way.
+# rerouted net, where only that net could give way. Nets with a wire inside a guide of a net to be
+# routed stay routable too, because the router does not check end-of-line keep-out against special
+# wiring: in rel-7's partition a new M5 wire ended beside a held one (Lef58EolKeepOut, three markers
+# at sign-off) although the router reported none.
 set held {}
 set near {}
 foreach net [$block getNets] {
@@ -85,7 +131,7 @@ foreach net [$block getNets] {
     continue
   }
   set shapes [aoe_eco_shapes $net]
-  if { [aoe_eco_near_pin $shapes] } {
+  if { [aoe_eco_near_pin $shapes] || [aoe_eco_in_guides $shapes] } {
     lappend near [list $net [zlib crc32 $shapes]]
     continue
   }
