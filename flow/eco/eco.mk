@@ -2,6 +2,7 @@ AOE_ECO_SOURCE ?= 6_final
 AOE_ECO_DIR ?= eco
 AOE_ECO_MODE ?= repair
 AOE_ECO_TIMING ?= 1
+AOE_ECO_HOLD ?= 1
 
 # margins of the Vt swap in ps, below the flow's hold margin because the swap reads extracted wires
 SETUP_SLACK_MARGIN ?= 5
@@ -42,7 +43,8 @@ else
 	$$(call aoe_eco_orfs,$(1)) run RUN_SCRIPT=$(AOE_ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		AOE_ECO_SOURCE=$(AOE_BUILD)/$(1)/$(AOE_ECO_SOURCE).odb AOE_ECO_SPEF=$(AOE_BUILD)/$(1)/6_final.spef \
 		AOE_ECO_TIMING=$(AOE_ECO_TIMING)
-	$$(call aoe_eco_orfs,$(1)) run RUN_SCRIPT=$(AOE_ROOT)/flow/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	$$(call aoe_eco_orfs,$(1)) run RUN_SCRIPT=$(AOE_ROOT)/flow/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
+		AOE_ECO_HOLD=$(AOE_ECO_HOLD)
 endif
 	$$(call aoe_eco_orfs,$(1)) do-finish
 	$$(call aoe_eco_orfs,$(1)) run RUN_SCRIPT=$(AOE_ROOT)/flow/eco/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_timing

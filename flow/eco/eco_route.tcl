@@ -122,7 +122,9 @@ proc aoe_eco_in_guides { shapes } {
 # rerouted net, where only that net could give way. Nets with a wire inside a guide of a net to be
 # routed stay routable too, because the router does not check end-of-line keep-out against special
 # wiring: in rel-7's partition a new M5 wire ended beside a held one (Lef58EolKeepOut, three markers
-# at sign-off) although the router reported none.
+# at sign-off) although the router reported none. Markers against held nets stayed elsewhere, so
+# AOE_ECO_HOLD=0 holds no net: the router then checks every wire, at the cost of a full first pass.
+set hold_nets [expr { [info exists ::env(AOE_ECO_HOLD)] ? $::env(AOE_ECO_HOLD) : 1 }]
 set held {}
 set near {}
 foreach net [$block getNets] {
@@ -131,7 +133,7 @@ foreach net [$block getNets] {
     continue
   }
   set shapes [aoe_eco_shapes $net]
-  if { [aoe_eco_near_pin $shapes] || [aoe_eco_in_guides $shapes] } {
+  if { !$hold_nets || [aoe_eco_near_pin $shapes] || [aoe_eco_in_guides $shapes] } {
     lappend near [list $net [zlib crc32 $shapes]]
     continue
   }
