@@ -8,7 +8,7 @@
 # AOE_RELEASE=1 (make release) runs both sign-offs with --release, which wants signoff/pending empty.
 cd "$(dirname "$0")/.." || exit 2
 slice_threads=${AOE_SLICE_THREADS:-15}      # the partition's flow and views, alone on the machine
-slice_eco_threads=${AOE_SLICE_ECO_THREADS:-4}
+slice_eco_threads=${AOE_SLICE_ECO_THREADS:-5}
 top_threads=${AOE_TOP_THREADS:-11}          # the top up to global route, beside the partition's sign-off
 signoff_slice_threads=${AOE_SIGNOFF_SLICE_THREADS:-4}
 route_threads=${AOE_ROUTE_THREADS:-14}      # the top's detailed route and its ECO, alone
@@ -46,9 +46,10 @@ step() {
 
 step slice-flow make aoe_slice-finish AOE_THREADS="$slice_threads"
 # the flow's slew estimate can pass a net that extraction puts over the Liberty limit (rel-7: two
-# select nets of 111 pins at 374 ps against 320), so the routed partition gets a slew-only repair
-step slice-eco make aoe_slice-eco aoe_slice-eco-promote AOE_ECO_MODE=repair AOE_ECO_TIMING=0 SLEW_MARGIN=10 \
-  AOE_THREADS="$slice_eco_threads"
+# select nets of 111 pins at 374 ps against 320), so the routed partition gets a slew-only repair,
+# routed with no net held so that the router checks every wire
+step slice-eco make aoe_slice-eco aoe_slice-eco-promote AOE_ECO_MODE=repair AOE_ECO_TIMING=0 AOE_ECO_HOLD=0 \
+  SLEW_MARGIN=10 AOE_THREADS="$slice_eco_threads"
 step slice-views make aoe_slice-views AOE_THREADS="$slice_threads"
 
 step slice-signoff signoff run signoff/aoe_slice.toml -j "$signoff_slice_threads" "${release[@]}" &
