@@ -120,10 +120,10 @@ proc aoe_eco_in_guides { shapes } {
 # not. Nets with M1, M2 or a V1 or V2 cut within reach of a pin to be routed stay routable: with
 # every net held, 153 of the 212 M2 and M3 violations of slice-5's first pass sat at a pin of a
 # rerouted net, where only that net could give way. Nets with a wire inside a guide of a net to be
-# routed stay routable too, because the router does not check end-of-line keep-out against special
-# wiring: in rel-7's partition a new M5 wire ended beside a held one (Lef58EolKeepOut, three markers
-# at sign-off) although the router reported none. Markers against held nets stayed elsewhere, so
-# AOE_ECO_HOLD=0 holds no net: the router then checks every wire, at the cost of a full first pass.
+# routed stay routable too: in rel-7's partition a new M5 wire ended beside a held one, and sign-off
+# found three end-of-line keep-out markers there where the router had reported none. With those nets
+# routable, sign-off still found six markers between routed and held nets elsewhere, so
+# AOE_ECO_HOLD=0 holds no net, and the router checks every wire at the cost of a full first pass.
 set hold_nets [expr { [info exists ::env(AOE_ECO_HOLD)] ? $::env(AOE_ECO_HOLD) : 1 }]
 set held {}
 set near {}
