@@ -122,7 +122,7 @@ proc aoe_eco_in_guides { shapes } {
 # rerouted net, where only that net could give way. Nets with a wire inside a guide of a net to be
 # routed stay routable too: in rel-7's partition a new M5 wire ended beside a held one, and sign-off
 # found three end-of-line keep-out markers there where the router had reported none. With those nets
-# routable, sign-off still found six markers between routed and held nets elsewhere, so
+# routable, sign-off still found six markers elsewhere that the router had not reported, so
 # AOE_ECO_HOLD=0 holds no net, and the router checks every wire at the cost of a full first pass.
 set hold_nets [expr { [info exists ::env(AOE_ECO_HOLD)] ? $::env(AOE_ECO_HOLD) : 1 }]
 set held {}
