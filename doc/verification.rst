@@ -98,9 +98,12 @@ inverted.
        The Interface chapter leaves both free and the lookup model treats the choice as free, so no check is written
        against them.
 
-rel-6's draw at the partition (27 of 30 caught, 4 more proved equivalent, and 15 of 20 in control logic) left
-survivors 25, 30, 31, 91, 96, 102, 103 and 108, each under a row of the table above; survivor 6 is not among them,
-and the top's draw (30 of 30, 19 of 20) left 102.
+rel-7's draw at the partition (27 of 30 caught, 2 more proved equivalent, and 16 of 20 in control logic) left
+survivors 22, 27 and 107 (the turn among the atomic entries), 100 and 101 (the header's priority held at zero), 94
+(the issue index) and 26 (the clock of release queue entry 10), each under a row of the table above.
+In CI at commit 866319f the top's draw caught 30 of 30 and 19 of 20 and left 103, the second priority mutant below.
+rel-6's draw at the partition, on the RTL before the throughput and latency mend, left survivors 25, 30, 31, 91,
+96, 102, 103 and 108.
 The partition's draw on slice-6 and in rel-1 (26 of 30, and 15 of 20 in control logic) left nine survivors, each
 under a row of the table: 25 and 31 (the turn among the atomic entries), 30 (the clock of release queue entry 10),
 96 (the issue index), 102 and 103 (the header's priority), 91 and 108 (close select and merge count of line 3, the
@@ -151,8 +154,9 @@ tests/cases/atomic_stall_bad/run.sh plants the mutant by sed, and the run then f
 The second mutant, in u_slice0, sets the priority flag also in a cycle with no background grant.
 A header that is ready and does not advance has lost the slot to a background command, unless it is a release that
 waits for room in the queue.
-A release ignores the flag, and since it has not advanced it is still the header present in the next cycle, when
-the flag is read, so the mutant is equivalent.
+A release bound for the queue ignores the flag (a release sent at once is ready only when it can take the slot, and
+then advances), and since it has not advanced it is still the header present in the next cycle, when the flag is
+read, so the mutant is equivalent.
 A SAT check of the lookup with every register free confirms the first step.
 With the full release queues the flag is set this way some 360 times in each slice of the backpressure run, and
 mem_req, mem_wr, link_cpl and the ready outputs stay the same cycle by cycle.

@@ -3,6 +3,7 @@ AOE_ECO_DIR ?= eco
 AOE_ECO_MODE ?= repair
 AOE_ECO_TIMING ?= 1
 AOE_ECO_HOLD ?= 1
+AOE_ECO_PATH_MARGIN ?= 3
 
 # margins of the Vt swap in ps, below the flow's hold margin because the swap reads extracted wires
 SETUP_SLACK_MARGIN ?= 5
@@ -27,11 +28,17 @@ aoe_eco_orfs = $(call aoe_orfs,$(1)) \
 # variables, and a margin on make's command line (HOLD_SLACK_MARGIN=12) reaches the repair.
 # AOE_ECO_MODE=vt swaps cells between R, L and SL in place of the repair (5_4_eco_vt); hold misses
 # left after the swaps get delay cells (AOE_ECO_HOLD_CELLS), whose nets 5_5_eco_route routes.
+# AOE_ECO_MODE=path makes each logic cell on the slow corner's paths below AOE_ECO_PATH_MARGIN ps SLVT,
+# delay cells aside, with no route (5_4_eco_path).
 define aoe_eco_rules
 $(1)-eco:
 	@test -f $(AOE_BUILD)/$(1)/$(AOE_ECO_SOURCE).odb || { echo "$(AOE_BUILD)/$(1)/$(AOE_ECO_SOURCE).odb is missing"; exit 1; }
 	@test -f $(AOE_BUILD)/$(1)/6_final.spef || { echo "$(AOE_BUILD)/$(1)/6_final.spef is missing"; exit 1; }
-ifeq ($(AOE_ECO_MODE),vt)
+ifeq ($(AOE_ECO_MODE),path)
+	$$(call aoe_eco_orfs,$(1)) run RUN_SCRIPT=$(AOE_ROOT)/flow/eco/eco_path.tcl RUN_LOG_NAME_STEM=5_4_eco_path \
+		AOE_ECO_SOURCE=$(AOE_BUILD)/$(1)/$(AOE_ECO_SOURCE).odb AOE_ECO_SPEF=$(AOE_BUILD)/$(1)/6_final.spef \
+		AOE_ECO_PATH_MARGIN=$(AOE_ECO_PATH_MARGIN)
+else ifeq ($(AOE_ECO_MODE),vt)
 	$$(call aoe_eco_orfs,$(1)) run RUN_SCRIPT=$(AOE_ROOT)/flow/eco/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt \
 		AOE_ECO_SOURCE=$(AOE_BUILD)/$(1)/$(AOE_ECO_SOURCE).odb AOE_ECO_SPEF=$(AOE_BUILD)/$(1)/6_final.spef \
 		SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
