@@ -10,12 +10,10 @@ Each prints one PASS or FAIL line with its figure and exits non-zero on FAIL.
 A check that can't run (a missing tool, file or report line, an unparsed line, a crash or a time-out) prints FAIL,
 never PASS.
 
-At release 1.0: ``make release`` at the release's flow (commit 0d8155a, run rel-6) ran all six checks on that
-run's databases, beside the top's sign-off, and all passed: 32 of 32 chains shifted, 0 of 1,801 samples
-unknown after reset, flat setup +5 ps and hold +2 ps, the flat clock at 570 ps and 91 ps of skew slow and 367 ps
-and 70 ps fast, SLVT 10.4%, utilization 68.3%.
-``make test-checks`` ran at that commit on the checks' bad inputs (7 groups, 40 cases, none wrong); it is not a CI
-step.
+In run rel-7 (``make release`` of commit cf28953, with the partition's slew ECO; runs/closure.rst) ``make -k -j 3
+checks`` ran all six checks on that run's databases, beside the top's sign-off: scan shift (32 of 32 chains), the four-state reset (0 of 1,801 samples unknown), the SLVT share (7.9%) and utilization (65.6%) passed, and flat timing (setup -16 ps slow, hold +4 ps fast) and the flat clock (629 ps and 114 ps of skew slow, 413 ps and 85 ps fast, against 595 ps and 100 ps) failed; both stand in signoff/pending.
+``make test-checks`` ran at commit cf28953 on the checks' bad inputs (8 groups, 42 cases, none wrong); it is not a
+CI step.
 The tables further down are those of the older runs that they name, and were not run again.
 
 =================== ================================ ==============================================================

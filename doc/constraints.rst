@@ -6,9 +6,11 @@ placed four times as u_slice0 to u_slice3, and the top aoe_top.
 Each mode of each level has one SDC file under flow/sdc.
 Times are in ps and capacitances in fF, the units of the ASAP7 libraries.
 
-At release 1.0 these files were read by every stage of run rel-6 (commit 0d8155a) and by sign-off at both levels
-in both modes, whose sdc, constrained and exceptions classes passed at both levels; the flat-timing check read
-them across the hierarchy.
+In run rel-7 (commit cf28953) these files were read by every stage and by sign-off at both levels in both modes,
+whose sdc, constrained and exceptions classes passed at both levels; the flat-timing check read them across the
+hierarchy.
+hdr_drained, the partition's one new port, takes the other header fields' 740 ps and their lowest minimum (30 ps),
+since no flat figure existed for it.
 The port budgets from flat timing (below) were derived on top-10b and slice-5 and were not derived again.
 
 ================================ ========= ===== ============ ========================== ===========

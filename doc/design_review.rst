@@ -6,8 +6,8 @@ tried to break the plan by taking concrete cases through it step by step.
 Each fault they could demonstrate is listed here with the case that shows it, the change made to the plan,
 and where it is checked.
 Every +test= entry below runs in sign-off's bench at both levels and in its gate-level simulation of the
-synthesized and final netlists, and both passed on slice-5 and on top-10b and again at both levels in rel-6, the
-run of release 1.0 (``make release`` of commit 0d8155a).
+synthesized and final netlists, and both passed on slice-5 and on top-10b and again at both levels in rel-7
+(``make release`` of commit cf28953, on the RTL with the throughput and latency mend).
 Where a row needs a placed or routed database, its last column gives what the last run that shows it showed.
 
 .. list-table::

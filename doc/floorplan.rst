@@ -7,9 +7,10 @@ Both levels share one flow setup, and each has its own outline, macro placement,
 all of which are derived below from the sizes in the Specification chapter (Floorplan and Power grid and IR drop).
 Coordinates are in um from the lower left corner of the die.
 
-At release 1.0 run rel-6 (commit 0d8155a) built both levels from these settings, and the floorplan check ran on its
-global placements: every item of the partition passed, and at the top every item but pins passed (254 M5 pins at
-the north edge within the check's 0.5 um of a supply strap's end; Design review, row 8).
+Run rel-7 (commit cf28953) built both levels from these settings.
+The floorplan check last ran on the global placements of rel-6: every item of the partition passed, and at the top
+every item but pins passed (254 M5 pins at the north edge within the check's 0.5 um of a supply strap's end; Design
+review, row 8).
 CI runs the partition's check and the top's settings check.
 The figures of the derivations below come from the runs that they name and were not measured again.
 

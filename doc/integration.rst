@@ -6,10 +6,15 @@ The link layer connects on the north edge and the memory fabric on the south edg
 The register ring and the scan ports are on the west edge, and clk and rst_n enter at the southwest corner.
 The rules below are the chip's share of the block's guarantees.
 Figures name their runs.
-Release 1.0 rests on rel-6, ``make release`` from a clean clone of commit 0d8155a, which built both levels (its
-partition byte for byte slice-7's); the top's slack figures are those of its sign-off after the ECO of make
-release, which adds setup margin at the partitions' pins.
-A figure that no later run has measured again keeps the name of its older run (top-15 and slice-6 before rel-6).
+The current RTL, with the throughput and latency mend, was laid out in run rel-7 (``make release`` of commit
+cf28953, with the partition's slew ECO), whose top is not signed off: it misses setup on one input path and the
+clocks class (port skew and clock slew), and the flat clock check reads 629 ps of insertion and 114 ps of skew at the
+slow corner (README, Status).
+Release 1.0 rests on rel-6, ``make release`` from a clean clone of commit 0d8155a, on the RTL before the mend.
+The figures below name their runs; those of rel-6 describe release 1.0's layout, and a figure that no later run has
+measured again keeps the name of its older run (top-15 and slice-6 before rel-6).
+rel-7's IR drop at the top is 2.46% on VDD and 1.85% on VSS, its power 367.4 mW, and its partition's IR drop 0.37%
+and 0.41%; its hand-off views were not written.
 
 Memory fabric
 -------------
@@ -257,12 +262,14 @@ Basis of the figures
 Open items
 ----------
 
-Release 1.0 is signed off on rel-6: the partition in SIGNOFF PASS under ``--release`` (29 passed; setup +6.035 ps,
-hold +4.826 ps), and the top under ``--release`` on rel-6's databases once the stale pending row was removed
-(setup +14.248 ps at the slow corner and hold +5.011 ps at the fast corner, in func and shift).
-Flat timing through the hierarchy meets (setup +5 ps, hold +2 ps, make check-flat-timing).
-signoff/pending holds no sign-off row, only one of the project's own floorplan check (its pin item at the top);
-the README's Release 1.0 section lists it with everything else that 1.0 does not cover.
+The current RTL is not signed off at the top.
+On rel-7 the partition is in SIGNOFF PASS under ``--release`` (29 passed; setup +10.483 ps, hold +6.874 ps), and the
+top's sign-off fails slack (setup -12.878 ps on mem_rd_tag[1] to u_issue.return_group[21]) and clocks (port skew up
+to 60.3 ps against 47.05 ps, clock slew 79.5 ps against 60 ps); flat timing misses setup by 16 ps and the flat clock
+reads 629 ps and 114 ps at the slow corner.
+signoff/pending lists each with its figure, and the README lists them with everything else that is open.
+Release 1.0 is signed off on rel-6, on the RTL before the mend: the partition and the top in SIGNOFF PASS under
+``--release`` (the top at setup +14.248 ps and hold +5.011 ps), with flat timing met (setup +5 ps, hold +2 ps).
 
 ============= ==================================================================================================
 Item          State

@@ -5,9 +5,11 @@ Sanukite-AOE is seen at six channels on clk, a register ring on ring_clk and the
 This chapter gives every port, field, register and ordering rule that a user or a testbench needs.
 Bit 0 is the least significant bit of every field.
 
-At release 1.0 sign-off's bench ran the testbench against this chapter on the RTL and on the final netlists of run
-rel-6 at both levels (commit 0d8155a); the ring and reset rules are run by the bench's ring, ring_reset and reset
-runs and the scan ports by the own scan-shift check on rel-6's netlists; nothing in this chapter was run on silicon.
+Sign-off's bench ran the testbench against this chapter on the RTL and on the final netlists of run rel-7 at both
+levels (commit cf28953); the ring and reset rules are run by the bench's ring, ring_reset and reset runs and the scan
+ports by the own scan-shift check on rel-7's netlists; nothing in this chapter was run on silicon.
+The first edges at which link_wr, link_req and a ring frame are taken after a reset were read off simulations of
+this RTL outside the bench.
 
 Clocks and resets
 -----------------

@@ -5,9 +5,8 @@ Every port of aoe_slice is on clk, and every input and output is registered insi
 The top drives rst_n from the last stage of its reset pipeline, so it is synchronous to clk at the slice.
 The top reaches the four slices through the same ports, u_slice0 to u_slice3.
 
-At release 1.0 run rel-6 (commit 0d8155a) built and signed off the partition with these ports (SIGNOFF PASS under
-``--release``, 29 passed), its databases byte for byte those of slice-7, and the top's sign-off ran the bench
-through all four copies.
+Run rel-7 (commit cf28953) built the partition with these ports, and its sign-off ended in SIGNOFF PASS under
+``--release`` after its slew ECO (29 passed); the top's sign-off on rel-7 ran the bench and gate-level simulation through all four copies and passed them, and failed its slack and clocks classes (README, Status).
 
 Header input
 ------------

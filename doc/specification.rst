@@ -11,9 +11,9 @@ The clock is 1.0625 GHz (clk, 0.941 ns) on ASAP7, which is the flit rate of the 
 The Interface chapter gives the block's ports, formats and ordering rules,
 and the Partition interface chapter gives the ports of the partition and its command stream.
 
-At release 1.0 run rel-6 (commit 0d8155a) measured the targets of this chapter on its final databases; the README's
-targets table gives each figure with that run, and the size figures below, from slice-5 and top-10b, were not
-measured again beyond the synthesis cell counts that rel-6's sign-off records (20,980 and 43,290).
+Run rel-7 (commit cf28953) measured the targets of this chapter on its final databases; the README's targets table
+gives each figure with its run, and the size figures below, from slice-5 and top-10b, were not measured again beyond
+the synthesis cell counts that rel-7's sign-off records (19,830 and 47,295).
 
 Levels and units
 ----------------

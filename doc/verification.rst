@@ -6,8 +6,8 @@ Interface chapter apart from the RTL.
 The partitions are tested where they stand, as dut.u_slice0 to dut.u_slice3.
 The Python reference model (model/aoe_model.py) and the two Murphi models are described in the Models chapter.
 
-At release 1.0 sign-off's bench, coverage, mutants and gatesim checks ran at both levels in run rel-6 (commit
-0d8155a) and passed, as did the bench, coverage and mutants in CI at that commit; the mutation draws and survivors
+Sign-off's bench, coverage, mutants and gatesim checks ran at both levels in run rel-7 (commit cf28953) and passed
+(at the top in a ``--record`` run whose slack and clocks classes failed), as did the bench, coverage and mutants in CI at commit 866319f; the mutation draws and survivors
 below are those of the runs that they name.
 
 Testbench

@@ -4,122 +4,119 @@ Sanukite-AOE is the remote atomic and ordering engine that stands in front of th
 It steers request headers from the link to four lookup slices, checks each header against the lines that have an update in flight, merges plain writes, performs 64-bit atomics next to memory, keeps release, acquire and fence order for 16 streams, and returns completions in order per stream.
 It is built on ASAP7 at 1.0625 GHz (clk, 0.941 ns) as one hardened partition, aoe_slice, placed four times, and a top, aoe_top, with 43 fakeregfile macros.
 
-![aoe_top of release 1.0, routed clean after its ECO (run rel-6, commit 0d8155a)](runs/aoe_top_rel6_final.png)
+![aoe_top of run rel-7, routed clean after its ECO (commit cf28953); its sign-off misses one setup endpoint](runs/aoe_top_rel7_final.png)
 
 The specification is in doc/ (reStructuredText; doc/interface.rst gives every port, format, register and ordering rule, doc/integration.rst what the chip must provide).
 
 ## Status
 
-Release 1.0 is declared on run rel-6: `make release` from a clean clone of commit 0d8155a (the candidate) ran in
-one piece in 2 h 45 min on 2026-12-23 and built both levels from the committed files.
+**Not signed off.** The RTL of this commit mends write throughput and latency: six command and completion credits a
+slice, the hold threshold capped at 2 with one held line a slice, and a WRITE_RELEASE whose stream has nothing
+outstanding sent at once (runs/closure.rst, rel-7). Both levels were laid out again from it in run rel-7, `make
+release` from a clean clone of commit cf28953, with the partition's slew ECO run by hand on the routed partition
+while the top routed; make signoff and make release now run that ECO as a step of their own (commit 6a604da and
+after). The figures below are rel-7's.
 
-* **aoe_slice**: SIGNOFF PASS under `--release` in rel-6 (29 passed; setup +6.035 ps, hold +4.826 ps, 61.74 mW),
-  its databases byte for byte those of slice-7.
-* **aoe_top**: rel-6's sign-off under `--release` met every timing item (setup +14.248 ps, hold +5.011 ps) and failed
-  only on a pending row that nothing failed under; with the row removed (commit 3023795) the same command on rel-6's
-  databases, in its build folder, ended in SIGNOFF PASS (30 passed; setup +14.248 ps, hold +5.011 ps, 361.86 mW).
-* Every own check passed on rel-6's databases, and `make handoff handoff-check` on them ended in `PASS handoff-check: 3 of 3 checks passed` (all 12 views of each level written).
-* signoff/pending holds no sign-off row; it holds one row of the project's own floorplan check (its pin item fails at
-  the top), added after the sign-off of record, which ran with the list empty. That row and everything else that 1.0
-  does not cover are listed under [Release 1.0](#release-10).
+* **aoe_slice**: SIGNOFF PASS under `--release` on rel-7's databases after its ECO (29 passed; setup +10.483 ps,
+  hold +6.874 ps, 61.74 mW), at commit 6d3d284, which records its figures.
+* **aoe_top**: SIGNOFF FAIL in `signoff run signoff/aoe_top.toml --record` on rel-7's databases: setup -12.878 ps at the slow corner in func on one endpoint (mem_rd_tag[1] to u_issue.return_group[21]), and the clocks class (port skew at clk up to 60.3 ps from the mean against 47.05 ps, clock slew 79.5 ps at the typical corner against 60 ps).
+  Every other class passed. No `--release` run was made at the top.
+* Own checks on rel-7's databases: scan shift, four-state reset, SLVT share and utilization passed; flat timing
+  failed (setup -16 ps at the slow corner, u_ingress.record_pointer[2] to the output scan_out[8]) and the flat clock
+  check failed (clk insertion 629 ps and skew 114 ps at the slow corner, against 595 ps and 100 ps).
+* The throughput and latency targets are met on the RTL and the final netlists: the bench now measures them over
+  the cases that the requirements leave open (doc/verification.rst), bench_write_bytes_per_cycle 64.0 as the lowest
+  of nine write cases and bench_latency_cycles 7 as the largest of 154 uncontended requests.
+* signoff/pending lists the top's setup miss and the three failing own checks, each with its figure.
 
-Release 1.0 is the commit that carries this README.
-Its design, flow and constraints are those of 0d8155a, which rel-6 built; the commits after it change records,
-documents, comments, signoff/pending and the report sessions of flow/reports (which `make release` does not run).
-The run history before the release (rel-0 to rel-5, top-13 to top-16, slice-6 and slice-7) is in runs/history.md,
-runs/README.md and runs/closure.rst.
+Release 1.0 (tag release-1.0, run rel-6) is the last signed-off state; it carries the RTL before the mend, whose
+throughput and latency miss the requirements' figures (runs/closure.rst, rel-7).
 
 ## Targets
 
-Every figure is from rel-6 (make release of 0d8155a) unless the row names another run.
+Every figure is from rel-7 (make release of cf28953, the partition's ECO by hand) unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Write throughput | at least 64 B a cycle | 64.0 (bench_write_bytes_per_cycle) | rel-6, signoff bench at both levels |
-| Lookups | at least 4 a cycle | 4.0 (bench_lookups_per_cycle) | rel-6, signoff bench |
-| Header to memory request | at most 7 cycles | 7 (bench_latency_cycles), RTL and final netlists (gatesim 24 of 24 at both levels) | rel-6 |
-| Mutants caught, all / control | 85% / 70% | aoe_slice 90% (27 of 30, 4 more proved equivalent) / 75% (15 of 20); aoe_top 100% (30 of 30) / 95% (19 of 20) | rel-6 |
-| Coverage, lines and branches | 90% | aoe_slice 100% and 100%; aoe_top 99.7% and 99.6% | rel-6 |
-| aoe_top own cells, synthesis | planned 17,000 | 43,290, over the plan (doc/specification.rst, Size of the top); the size check allows 51,000 and passed | rel-6 |
-| Outline at 54% | partition about 95 x 72 um, die about 310 x 165 um | 102.654 x 78.030 um, 326.430 x 176.850 um (die_area goals passed) | rel-6 |
-| Utilization | at most 70% of the core | 68.3% with macros (partition) | rel-6, make check-utilization |
-| Setup and hold, aoe_slice | met at slow and fast, func and shift | setup +6.035 ps, hold +4.826 ps (sign-off, extracted, 5% OCV) | rel-6 |
-| Setup and hold, aoe_top | met | setup +14.248 ps (slow), hold +5.011 ps (fast), func and shift (sign-off, extracted, 5% OCV) | rel-6 |
-| Flat timing through the hierarchy | met | setup +5 ps (slow), hold +2 ps (fast), func and shift | rel-6, make check-flat-timing |
-| Clock insertion and skew | 595 ps, 100 ps | flat: 570 ps and 91 ps slow, 367 ps and 70 ps fast; sign-off's clocks check passed at both levels | rel-6, make check-clock-flat |
-| Routing | no overflow, no violation | no global-route overflow; 0 router violations at both levels | rel-6 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | aoe_slice VDD 0.37%, VSS 0.41%; aoe_top VDD 2.44% (17.1 mV), VSS 1.85%, from the 108 bump feed points | rel-6, signoff ir |
-| DRC, LVS, equivalence, gate-level simulation, power | clean | passed at both levels (drc on sampled windows; LVS traced to the cells' pins, the kit having no deck); power 61.74 mW (aoe_slice), 361.86 mW (aoe_top) on the workload | rel-6 |
-| Four-state reset run | no control output unknown after reset | 0 of 1,801 samples of 9 control outputs unknown | rel-6, make check-x-reset |
-| SLVT share | at most 28% of cells | 10.4% flat on the final netlists | rel-6, make check-slvt |
-| Scan shift on the routed top | all 32 chains | passed, 32 chains of 1,071 to 1,072 flops | rel-6, make check-scan-shift |
-| make signoff from a clean checkout | about 5 h | 2 h 45 min in one piece (make release, which is make signoff under --release) | rel-6 |
+| Write throughput | at least 64 B a cycle | 64.0 (bench_write_bytes_per_cycle), the lowest of nine cases: consecutive lines of one slice, random lines of one slice and of four, at CTRL 0, 2 and 15 | rel-7, signoff bench at both levels |
+| Lookups | at least 4 a cycle | 4.0 (bench_lookups_per_cycle) | rel-7, signoff bench |
+| Header to memory request | at most 7 cycles | 7 (bench_latency_cycles), the largest of 154 uncontended WRITE, WRITE_RELEASE and atomic requests at every CTRL value; RTL and final netlists (gatesim 24 of 24 at both levels) | rel-7 |
+| Mutants caught, all / control | 85% / 70% | aoe_slice 90% (27 of 30, 2 more proved equivalent) / 80% (16 of 20); aoe_top 100% (30 of 30) / 95% (19 of 20) | rel-7 |
+| Coverage, lines and branches | 90% | aoe_slice 100% and 100%; aoe_top 99.7% and 99.6% | rel-7 |
+| aoe_top own cells, synthesis | planned 17,000 | 47,310, over the plan (doc/specification.rst, Size of the top); the size check allows 51,000 and passed | rel-7 |
+| Outline at 54% | partition about 95 x 72 um, die about 310 x 165 um | 102.654 x 78.030 um, 326.430 x 176.850 um (die_area goals passed) | rel-7 |
+| Utilization | at most 70% of the core | 65.6% with macros (partition) | rel-7, make check-utilization |
+| Setup and hold, aoe_slice | met at slow and fast, func and shift | setup +10.483 ps, hold +6.874 ps (sign-off, extracted, 5% OCV) | rel-7 |
+| Setup and hold, aoe_top | met | **missed**: setup -12.878 ps at the slow corner in func on one endpoint; hold +1.613 ps (fast), met; port skew and clock slew missed (Status) | rel-7 |
+| Flat timing through the hierarchy | met | **missed**: setup -16 ps (slow, func), hold +4 ps (fast) | rel-7, make check-flat-timing |
+| Clock insertion and skew | 595 ps, 100 ps | **missed** at the slow corner: flat 629 ps and 114 ps slow, 413 ps and 85 ps fast | rel-7, make check-clock-flat |
+| Routing | no overflow, no violation | no global-route overflow; 0 router violations at both levels; sign-off's routing passed at both | rel-7 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | aoe_slice VDD 0.37%, VSS 0.41%; aoe_top VDD 2.46% (17.2 mV), VSS 1.85%, from the 108 bump feed points | rel-7, signoff ir |
+| DRC, LVS, equivalence, gate-level simulation, power | clean | drc, lvs, equiv and gatesim passed at both levels (drc on sampled windows; LVS traced to the cells' pins, the kit having no deck); power 61.74 mW (aoe_slice), 367.4 mW (aoe_top) on the workload | rel-7 |
+| Four-state reset run | no control output unknown after reset | 0 of 1,801 samples of 9 control outputs unknown | rel-7, make check-x-reset |
+| SLVT share | at most 28% of cells | 7.9% flat on the final netlists | rel-7, make check-slvt |
+| Scan shift on the routed top | all 32 chains | passed, 32 chains of 1,104 to 1,105 flops | rel-7, make check-scan-shift |
+| make signoff from a clean checkout | about 5 h | rel-7's steps took 3 h 31 min to the end of the own checks, the partition's ECO and both sign-offs by hand beside and after them | rel-7 |
 
 ## Deliverables
 
 * The macro set: `make macros` builds the project's fakeregfile views from the installed kit without
   fakeregfile_64x64, and a netlist that instantiates fakeregfile_64x64 fails to link (`make test-macros`, a CI step:
   `PASS fakeregfile_64x64 does not link: [ERROR ORD-2013] instance u_table LEF master fakeregfile_64x64 not found.`).
-  CI ran it at 0d8155a, and rel-6 built and signed off both levels on that macro set.
-* Latency: 7 cycles from header arrival to mem_req, uncontended, on the RTL and on the final netlists
-  (signoff bench and gatesim at both levels in rel-6, 24 of 24 gate-level runs; bench_latency_cycles = 7 in
-  runs/signoff.csv).
+  rel-7 built both levels on that macro set.
+* Latency: 7 cycles from header arrival to mem_req, uncontended, for WRITE, for a WRITE_RELEASE whose stream has
+  nothing outstanding and for every atomic, at every CTRL value, on the RTL and on the final netlists (signoff bench
+  and gatesim at both levels in rel-7; bench_latency_cycles = 7 in runs/signoff.csv).
+* The hand-off views (`make handoff`) were not written from rel-7's databases; those of release 1.0 are rel-6's.
 
-## Release 1.0
+## Run rel-7 and what is open
 
-* Commit: the one that carries this README; design and flow of 0d8155a.
-* Run: rel-6, `make release` from a clean clone of 0d8155a with build/ linked to an empty folder, started 00:55:09 UTC
-  and ended 03:40:58 UTC on 2026-12-23, 2 h 45 min in one piece, on a machine of 15 cores (AMD EPYC, family 25,
-  model 1) and 47 GiB. Steps: slice-flow 2,313 s, slice-views 85 s, top-cts 799 s, slice-signoff 902 s, top-grt
-  925 s, top-route 3,462 s, top-eco 1,103 s, checks 510 s, top-signoff 1,262 s.
-* Databases (SHA-1, first 12 digits): aoe_slice 5_1_grt b13cc9584699 and 6_final c8241d6f0250 (slice-7's);
-  aoe_top 4_cts df23f880b1c2 (rel-4's), 5_1_grt 2c1748c22a23, 6_final before its ECO 8bdf70da53f8, 6_final
-  b8a262cb464f.
-* The top's sign-off in rel-6 failed only on the stale pending row; the sign-off of record is the second one, on the
-  same databases at commit 3023795 (SIGNOFF PASS (30 passed; setup +14.248 ps, hold +5.011 ps, 361.86 mW)).
-* What changed from rel-4 and rel-5: every path from the link_, mem_, scan_in and ring_in_ ports leaves the top's
-  global route at 25 ps of hold as sign-off counts it (flow/hooks/port_hold.tcl, 1,248 delay cells in rel-6), and
-  the ECO gives a hold miss that no swap mends a delay cell (not needed in rel-6). runs/closure.rst, rel-6, gives
-  the trace: the step that left rel-5's input unrepaired is the global-route stage's legalization and incremental
-  route after the tool's repair, which cut link_wr_data[430]'s estimate from +24.9 to +3.1 ps with no later check.
+* Commit cf28953, `make release` from a clean clone with build/ linked to an empty folder, started 23:50:44 UTC on
+  2026-12-23 on a machine of 15 cores (AMD EPYC, family 25, model 1) and 47 GiB. Steps: slice-flow 2,435 s,
+  slice-views 88 s, top-cts 995 s, slice-signoff 981 s (SIGNOFF FAIL: electrical, record), top-grt 1,862 s,
+  top-route 5,353 s, top-eco 1,467 s, checks 519 s; the run's own top sign-off was stopped, since the changed RTL
+  moves the figures that runs/signoff.csv records.
+* The partition's ECO (4 buffers in 3 nets for two select nets of 111 pins at 374 ps of slew) ran by hand after its
+  views, which were written again from its database; the top routed on the first views, which differ from the second
+  by under 0.05 ps, and its ECO and sign-off read the second.
+* Databases (SHA-1, first 12 digits): aoe_slice 5_1_grt 633088ea2e17, 6_final before its ECO b7c4ec7ee08e, 6_final
+  e61873d83d64; aoe_top 4_cts 99b12d2b04cc, 5_1_grt bfd5caae38d2, 6_final before its ECO afb29d709507, 6_final b188b1ee7f54.
 
-Known limitations of 1.0, each with its figure:
+Known limitations, each with its figure:
 
-* The top's global route gave different databases from one tree database on two machines of one kind (rel-2 and
-  rel-3); the cause was not found. On one machine it repeats byte for byte (rel-4 twice at 11 threads; rel-6's
-  partition and the top's tree came out byte for byte rel-4's).
-* The threshold-voltage ECO's own session reads setup far below the layout's after its swaps: rel-2 -1,022.3 ps,
-  rel-6 -1,151.2 ps (slow) where the finished layout read -19.8 ps after extraction, and -779.9 ps on rel-5's final
-  database where a single swap with the same queries in a session of its own read -19.6 ps. The cause was not
-  found; the ECO's hold decisions and its delay cells read the extracted figures (rel-5's demonstration: +4.7 ps in
-  session and after extraction).
+* The top misses setup by 12.878 ps on one endpoint, mem_rd_tag[1] to u_issue.return_group[21]: the path carries
+  two delay cells that the flow and its input step put in for the fast corner's hold, and one from the ECO's hold
+  move, whose setup test reads the ECO's own session (below). A trial on a copy (make aoe_top-eco AOE_ECO_MODE=path) made
+  the path's two AO21 cells SLVT, leaving the delay cells as they are: in the flow's extraction the endpoint then read
+  setup +8.14 ps and hold +2.73 ps, with worst hold +1.6 ps as before (making the delay cells SLVT too missed hold by
+  0.7 ps). It leaves the clock misses, so it was not promoted, and sign-off did not run on it.
+* The flat clock check reads 629 ps of insertion and 114 ps of skew at the slow corner (limits 595 ps and 100 ps),
+  the latest sinks being u_ingress.beat_data's flops, in a top that grew from 43,290 to 47,310 cells with the
+  six-deep queues; rel-6 read 570 ps and 91 ps. The tree was not reworked.
+* Flat timing reads setup -15.668 ps at the slow corner in func from u_ingress.record_pointer[2] to the output
+  scan_out[8].
+* The threshold-voltage ECO's own session reads setup far below the layout's after its swaps (rel-7: -1,299.1 ps
+  slow where the finished layout read -19.1 ps after extraction, rel-6 -1,151.2 ps); the cause was not found, and
+  its hold move's setup test rests on that session.
 * The flow and its ECO time scan_en at the clk period, which sign-off's modes do not (scan_en is held by case
-  analysis in func and is static in shift): rel-4's ECO read -21.8 ps there and rel-6's -19.8 ps, and both made setup
-  swaps for those paths.
-* The input paths' 25 ps margin rests on two runs' losses from the global route to the routed layout (worst 17.0
-  ps, link_cpl_ready) and on the slow and fast corners of the flow's session; typical is read only by the report
-  (rel-6: 28.13 ps worst at the global route, 17.51 ps on the routed top). In rel-6 the worst input path on the
-  routed top stood at 13.74 ps at the fast corner.
-* The floorplan check's pin item fails on the top's global placement: 254 M5 pins on the north edge stand within
-  its 0.5 um reach of the end of an M5 supply strap that stops at the core's edge (rel-4 and rel-6); CI runs only
-  the top's settings check, and both tops routed with no router violation (sign-off's drc and lvs passed on rel-4
-  and rel-6). It stands in signoff/pending as the project's own row check-floorplan:pins; no `--release` run has
-  been made with that row in the list.
-* The top's own logic is 43,290 cells at synthesis against the 17,000 first planned (doc/specification.rst, Size of
-  the top), within the size check.
-* The partition's mutation draw left survivors 25, 30, 31, 91, 96, 102, 103 and 108 (27 of 30 caught, 15 of 20 in
-  control logic); each falls under a row of the survivor table in doc/verification.rst. The top's left survivor 102.
+  analysis in func and is static in shift): the finished top read -19.1 ps there.
+* The top's global route took 1,862 s, its repair starting from -170.5 ps at the partitions' rd_data inputs, and the
+  detailed route 5,353 s with 2 violations left for nine passes (rel-6: 925 s and 3,462 s).
+* The ECO's repair mode with held nets (the default) left end-of-line and corner-spacing markers that its router had
+  not reported, in two tries on rel-7's partition; with no net held (AOE_ECO_HOLD=0, the partition's step) the route
+  came out clean but took 23.4 min. The top's threshold-voltage ECO routes its delay cells with held nets, and its
+  routing passed sign-off in rel-7.
+* The floorplan check's pin item fails on the top's global placement (rel-4 and rel-6: 254 north-edge M5 pins within
+  its 0.5 um of the end of an M5 supply strap); it was not run on rel-7.
+* With the threshold capped at 2, a slice holds one line at most, and only while exactly one command credit is
+  free, so merging happens only when a slice's commands back up behind the memory side; threshold 1 holds none.
+* The partition's mutation draw left survivors 22, 26, 27, 94, 100, 101 and 107; the top's in CI left 103. Each falls
+  under a row of the survivor table in doc/verification.rst.
 * The fakeregfile macros have one typical view, derated 10% at every corner, so every path through a macro and all
-  power and drop figures are estimates; LVS is traced to the cells' pins (ASAP7 has no deck), and drc ran on 119 of
-  the top's 594 windows.
-* The ECO's repair mode (buffers and an incremental route), which `make release` does not use, has unexplained
-  router markers (up to 5 more M4 end-of-line and corner-spacing markers per 20 um window than slice-5), no
-  bad-input case for its held-wire comparison, and stopped on top-13 in its incremental global route (GRT-0116).
-  The threshold-voltage ECO's hold pass and its delay cells test setup against its 5 ps margin only, not the 50 ps
-  kept at the partitions' pins.
-* Sign-off was not run on rel-5's database that showed the ECO's delay-cell move; the move was not needed in rel-6,
-  so the release's own run did not exercise it.
-* The Murphi models (make model) were not run at the release's commit.
+  power and drop figures are estimates; LVS is traced to the cells' pins (ASAP7 has no deck), and drc ran on sampled
+  windows.
+* The first edges at which a data beat, a header and a ring frame are taken after a reset (doc/interface.rst) were
+  read off simulations outside the bench; the bench does not check them.
 
 ## Test command
 
@@ -167,12 +164,16 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | make LEVEL-eco | an ECO round on a routed level into build/LEVEL/eco (runs/eco.rst): by default repair on its SPEF with only the changed nets routed again; AOE_ECO_MODE=vt swaps threshold-voltage flavours and keeps every wire (AOE_ECO_BLOCK_MARGIN adds setup margin at the partitions' pins), then gives a hold miss that no swap mends a delay cell and routes its nets; then finish and GDS |
 | make LEVEL-eco-promote | the ECO's database set in the level's place (the one it replaced kept as 6_final_pre_eco.*) |
 | make test-eco | the ECO's layout check on a toy block, one good and five bad edits |
-| make signoff, make release | both levels from the committed files to GDS, the partition's views, the top's threshold-voltage ECO, `signoff run` at both levels (under `--release` for make release) and the own checks; hours, outside CI |
+| make signoff, make release | both levels from the committed files to GDS, the partition's slew ECO and views, the top's threshold-voltage ECO, `signoff run` at both levels (under `--release` for make release) and the own checks; hours, outside CI |
 | AOE_ROUTE_SCHEDULE=stock | on any flow or sign-off target: the detailed router's own schedule at both levels; the default, `short`, leaves out its third pass over every window (flow/hooks/detail_route.tcl) |
 | make handoff, make handoff-check, make test-handoff | the integrator's views of both levels from their final databases in build/handoff (copies, abstract, Liberty and SPEF at three corners, SDC by mode, a manifest), their read-back checks, and the checks' bad inputs; HANDOFF_TOP_DIR and HANDOFF_SLICE_DIR name other build folders |
 
 ### RTL freeze
 
-The RTL is frozen at commit f1b728f, with the outlines that 54% partition utilization gives:
+The RTL was frozen at commit f1b728f, with the outlines that 54% partition utilization gives:
 aoe_slice 102.654 x 78.030 um and aoe_top 326.430 x 176.850 um.
-Later commits changed the flow, constraints, bench and records.
+The throughput and latency mend (commits ffa01de to 4ef6909) changed the RTL of both levels after the freeze, and
+both levels were laid out again from it in a new run, rel-7, not by an ECO; the outlines did not change.
+No ECO script or patch of an earlier layout is left outside make signoff: the top's threshold-voltage ECO and the
+partition's slew ECO (the repair mode with AOE_ECO_TIMING=0) run in every make signoff, and the path mode is run by
+hand.
