@@ -27,8 +27,8 @@ after). The figures below are rel-7's.
 * The throughput and latency targets are met on the RTL and the final netlists: the bench now measures them over
   the cases that the requirements leave open (doc/verification.rst), bench_write_bytes_per_cycle 64.0 as the lowest
   of nine write cases and bench_latency_cycles 7 as the largest of 154 uncontended requests.
-* signoff/pending lists the top's setup and clock misses and the three failing own checks (flat timing, flat clock,
-  floorplan pins), each with its figure.
+* signoff/pending lists the top's setup and clock misses, the three failing own checks (flat timing, flat clock,
+  floorplan pins), each with its figure, and the hand-off check, which was not run on rel-7.
 
 Release 1.0 (tag release-1.0, run rel-6) is the last signed-off state; it carries the RTL before the mend, whose
 throughput and latency miss the requirements' figures (runs/closure.rst, rel-7).
