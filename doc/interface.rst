@@ -359,7 +359,8 @@ pending line, is sent on mem_req seven cycles after the edge that takes its head
 counting that edge as 0, the request is on mem_req after edge 6 and is taken by the fabric at edge 7.
 An atomic's read request takes the same seven cycles.
 So does a WRITE_RELEASE whose stream has nothing outstanding: every older operation of its stream has been performed,
-and its request taken by the fabric, by the edge that takes the release's header.
+and its request taken by the fabric, by the edge that takes the release's header (for a CAS that compared unequal,
+its read data returned eight or more cycles before that edge).
 A WRITE_RELEASE with an older operation of its stream outstanding waits in its slice's release queue until
 those operations are performed.
 These figures hold at every hold threshold.
