@@ -61,6 +61,28 @@ wait "$slice_signoff"
 step top-route make aoe_top-do-route AOE_THREADS="$route_threads"
 step top-eco make aoe_top-eco aoe_top-eco-promote AOE_ECO_MODE=vt AOE_ECO_BLOCK_MARGIN=50 \
   AOE_THREADS="$route_threads"
+# the tree's late branches and slow clock edges mended on the extraction (flow/eco/eco_clock.tcl),
+# then the Vt swap and hold cells once more for the paths that the clock moved
+step top-clock make aoe_top-eco aoe_top-eco-promote AOE_ECO_MODE=clock AOE_ECO_DIR=eco_clock \
+  AOE_THREADS="$route_threads"
+step top-eco2 make aoe_top-eco aoe_top-eco-promote AOE_ECO_MODE=vt AOE_ECO_BLOCK_MARGIN=50 AOE_ECO_DIR=eco_vt2 \
+  AOE_THREADS="$route_threads"
+# flat timing reads the paths where the partitions' views meet the top; its slow setup paths below 3 ps
+# get their top-level cells made SLVT (flow/eco/eco_path.tcl), whatever the flat check's verdict
+paths=build/checks/flat_timing/slow_func.path_cells
+step flat-paths sh -c "rm -f $paths; make check-flat-timing >/dev/null 2>&1; test -f $paths"
+step top-path make aoe_top-eco aoe_top-eco-promote AOE_ECO_MODE=path AOE_ECO_DIR=eco_path AOE_ECO_PATH_CELLS="$paths" \
+  AOE_THREADS="$route_threads"
+# The ECOs route with the untouched nets held, and sign-off's routing check has found spacing markers
+# against held nets that the router never reported (rel-8: 30). Both nets of each marker are routed
+# again with no net held (flow/eco/eco_reroute.tcl).
+markers=build/signoff_route_check/routing/violations.txt
+step route-check sh -c "signoff run signoff/aoe_top.toml --only routing -j $route_threads --out build/signoff_route_check; \
+  test -d build/signoff_route_check/routing"
+if [ -s "$markers" ]; then
+  step top-reroute make aoe_top-eco aoe_top-eco-promote AOE_ECO_MODE=reroute AOE_ECO_DIR=eco_reroute \
+    AOE_ECO_MARKERS="$markers" AOE_THREADS="$route_threads"
+fi
 
 step top-signoff signoff run signoff/aoe_top.toml -j "$signoff_top_threads" "${release[@]}" &
 top_signoff=$!

@@ -4,6 +4,10 @@ AOE_ECO_MODE ?= repair
 AOE_ECO_TIMING ?= 1
 AOE_ECO_HOLD ?= 1
 AOE_ECO_PATH_MARGIN ?= 3
+AOE_ECO_PATH_CELLS ?=
+AOE_ECO_MARKERS ?=
+AOE_ECO_CLOCK_CEILING ?= 590
+AOE_ECO_CLOCK_SLEW ?= 58
 
 # margins of the Vt swap in ps, below the flow's hold margin because the swap reads extracted wires
 SETUP_SLACK_MARGIN ?= 5
@@ -29,7 +33,13 @@ aoe_eco_orfs = $(call aoe_orfs,$(1)) \
 # AOE_ECO_MODE=vt swaps cells between R, L and SL in place of the repair (5_4_eco_vt); hold misses
 # left after the swaps get delay cells (AOE_ECO_HOLD_CELLS), whose nets 5_5_eco_route routes.
 # AOE_ECO_MODE=path makes each logic cell on the slow corner's paths below AOE_ECO_PATH_MARGIN ps SLVT,
-# delay cells aside, with no route (5_4_eco_path).
+# delay cells aside, with no route (5_4_eco_path), and each cell listed in AOE_ECO_PATH_CELLS (the flat
+# timing check's slow_func.path_cells).
+# AOE_ECO_MODE=reroute routes again, with no net held, both nets of every marker in AOE_ECO_MARKERS (the
+# violations.txt of sign-off's routing check) (5_4_eco_reroute).
+# AOE_ECO_MODE=clock takes trim stages out of the top's clock branches whose latest sink is over
+# AOE_ECO_CLOCK_CEILING ps at the slow corner, and splits leaf nets with a clock pin over
+# AOE_ECO_CLOCK_SLEW ps (5_4_eco_clock).
 define aoe_eco_rules
 $(1)-eco:
 	@test -f $(AOE_BUILD)/$(1)/$(AOE_ECO_SOURCE).odb || { echo "$(AOE_BUILD)/$(1)/$(AOE_ECO_SOURCE).odb is missing"; exit 1; }
@@ -37,7 +47,18 @@ $(1)-eco:
 ifeq ($(AOE_ECO_MODE),path)
 	$$(call aoe_eco_orfs,$(1)) run RUN_SCRIPT=$(AOE_ROOT)/flow/eco/eco_path.tcl RUN_LOG_NAME_STEM=5_4_eco_path \
 		AOE_ECO_SOURCE=$(AOE_BUILD)/$(1)/$(AOE_ECO_SOURCE).odb AOE_ECO_SPEF=$(AOE_BUILD)/$(1)/6_final.spef \
-		AOE_ECO_PATH_MARGIN=$(AOE_ECO_PATH_MARGIN)
+		AOE_ECO_PATH_MARGIN=$(AOE_ECO_PATH_MARGIN) AOE_ECO_PATH_CELLS=$(AOE_ECO_PATH_CELLS)
+else ifeq ($(AOE_ECO_MODE),clock)
+	$$(call aoe_eco_orfs,$(1)) run RUN_SCRIPT=$(AOE_ROOT)/flow/eco/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock \
+		AOE_ECO_SOURCE=$(AOE_BUILD)/$(1)/$(AOE_ECO_SOURCE).odb AOE_ECO_SPEF=$(AOE_BUILD)/$(1)/6_final.spef \
+		AOE_ECO_CLOCK_CEILING=$(AOE_ECO_CLOCK_CEILING) AOE_ECO_CLOCK_SLEW=$(AOE_ECO_CLOCK_SLEW)
+	$$(call aoe_eco_orfs,$(1)) run RUN_SCRIPT=$(AOE_ROOT)/flow/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
+		AOE_ECO_HOLD=$(AOE_ECO_HOLD)
+else ifeq ($(AOE_ECO_MODE),reroute)
+	$$(call aoe_eco_orfs,$(1)) run RUN_SCRIPT=$(AOE_ROOT)/flow/eco/eco_reroute.tcl RUN_LOG_NAME_STEM=5_4_eco_reroute \
+		AOE_ECO_SOURCE=$(AOE_BUILD)/$(1)/$(AOE_ECO_SOURCE).odb AOE_ECO_MARKERS=$(abspath $(AOE_ECO_MARKERS))
+	$$(call aoe_eco_orfs,$(1)) run RUN_SCRIPT=$(AOE_ROOT)/flow/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
+		AOE_ECO_HOLD=0
 else ifeq ($(AOE_ECO_MODE),vt)
 	$$(call aoe_eco_orfs,$(1)) run RUN_SCRIPT=$(AOE_ROOT)/flow/eco/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt \
 		AOE_ECO_SOURCE=$(AOE_BUILD)/$(1)/$(AOE_ECO_SOURCE).odb AOE_ECO_SPEF=$(AOE_BUILD)/$(1)/6_final.spef \
