@@ -58,6 +58,30 @@ report_checks -path_delay min -group_path_count $paths -format end -digits 3 > $
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $::env(CHECK_REPORT).setup_path
 report_checks -path_delay min -fields {slew cap fanout} -digits 3 > $::env(CHECK_REPORT).hold_path
 
+# top-level cells on the setup paths below the margin, for the ECO's path pass (flow/eco/eco_path.tcl)
+set margin [expr {[info exists ::env(CHECK_PATH_MARGIN)] ? $::env(CHECK_PATH_MARGIN) : 3.0}]
+set stream [open $::env(CHECK_REPORT).path_cells w]
+foreach path_end [find_timing_paths -path_delay max -slack_max $margin \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [$path_end pin]
+    foreach pin [[$path_end path] pins] {
+        if {$pin eq $endpoint} {
+            continue
+        }
+        if {[$pin is_top_level_port] || [get_property $pin is_clock]} {
+            break
+        }
+        if {![$pin is_driver]} {
+            continue
+        }
+        set name [get_full_name [$pin instance]]
+        if {[string first / $name] < 0} {
+            puts $stream "$name [get_full_name $endpoint] [format %.3f [expr {[$path_end slack] * 1e12}]]"
+        }
+    }
+}
+close $stream
+
 # clock arrival of clk's rising edge at flop and macro clock pins, latest path, in ps
 set sinks {}
 foreach pin [concat [all_registers -clock_pins -edge_triggered] [get_pins -quiet -hierarchical {*/rclk */wclk}]] {
