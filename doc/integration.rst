@@ -7,14 +7,15 @@ The register ring and the scan ports are on the west edge, and clk and rst_n ent
 The rules below are the chip's share of the block's guarantees.
 Figures name their runs.
 The current RTL, with the throughput and latency mend, was laid out in run rel-7 (``make release`` of commit
-cf28953, with the partition's slew ECO), whose top is not signed off: it misses setup on one input path and the
-clocks class (port skew and clock slew), and the flat clock check reads 629 ps of insertion and 114 ps of skew at the
-slow corner (README, Status).
+cf28953, with the partition's slew ECO), and run rel-8 took rel-7's routed top through the ECO steps that make
+signoff now runs after its first ECO (a clock ECO, a second threshold-voltage swap, a path ECO and a reroute).
+Both levels are signed off on these databases: the partition under ``--release`` on rel-7's, the top under
+``--release`` on rel-8's (README, Status).
 Release 1.0 rests on rel-6, ``make release`` from a clean clone of commit 0d8155a, on the RTL before the mend.
 The figures below name their runs; those of rel-6 describe release 1.0's layout, and a figure that no later run has
 measured again keeps the name of its older run (top-15 and slice-6 before rel-6).
-rel-7's IR drop at the top is 2.46% on VDD and 1.85% on VSS, its power 367.4 mW, and its partition's IR drop 0.37%
-and 0.41%; its hand-off views were not written.
+rel-8's IR drop at the top is 2.46% on VDD and 1.85% on VSS and its power 367.4 mW, and rel-7's partition's IR drop
+0.37% and 0.41%; the hand-off views of both levels were written from these databases (``make handoff``).
 
 Memory fabric
 -------------
@@ -262,14 +263,11 @@ Basis of the figures
 Open items
 ----------
 
-The current RTL is not signed off at the top.
-On rel-7 the partition is in SIGNOFF PASS under ``--release`` (29 passed; setup +10.483 ps, hold +6.874 ps), and the
-top's sign-off fails slack (setup -12.878 ps on mem_rd_tag[1] to u_issue.return_group[21]) and clocks (port skew up
-to 60.3 ps against 47.05 ps, clock slew 79.5 ps against 60 ps); flat timing misses setup by 16 ps and the flat clock
-reads 629 ps and 114 ps at the slow corner.
-signoff/pending lists each with its figure, and the README lists them with everything else that is open.
-Release 1.0 is signed off on rel-6, on the RTL before the mend: the partition and the top in SIGNOFF PASS under
-``--release`` (the top at setup +14.248 ps and hold +5.011 ps), with flat timing met (setup +5 ps, hold +2 ps).
+The current RTL is signed off at both levels: the partition on rel-7 (29 passed; setup +10.483 ps, hold +6.874 ps)
+and the top on rel-8 (setup +3.914 ps, hold +2.706 ps, port skew 28.9 ps, clock slew 52.7 ps), with flat timing
+met (setup +3 ps, hold +3 ps) and the flat clock at 592 ps of insertion and 77 ps of skew at the slow corner.
+The margins are thin, and the README lists them with everything else that is open.
+Release 1.0 is signed off on rel-6, on the RTL before the mend.
 
 ============= ==================================================================================================
 Item          State

@@ -358,3 +358,40 @@ A first form of the margin covered the partitions' inputs only; flat setup then 
 own registers behind the partitions' outputs (u_issue.request_line[8]).
 The hold pass still tests setup against SETUP_SLACK_MARGIN alone, so a hold swap could take back some of the
 margin at a partition pin; its nine swaps here were on input-port paths of the link ingress.
+
+Clock, flat-path and reroute modes
+----------------------------------
+
+Three more modes take the top from its threshold-voltage swap to sign-off.
+make signoff runs each of them once, in this order, after a second threshold-voltage swap where the clock mode
+has moved the clock (scripts/signoff.sh).
+
+``AOE_ECO_MODE=clock`` (flow/eco/eco_clock.tcl, log 5_4_eco_clock) reads the routed top at the slow corner alone
+on its own SPEF.
+The tree's trim stages were placed on placement estimates with the clock wires on M5, while the router takes most
+clock wire on M2 to M4 (rel-7: 8.8, 10.7 and 8.9 mm against 4.8 mm on M5), so the wide gated branches come out
+later than their estimate.
+For each tap whose every branch has its latest sink over AOE_ECO_CLOCK_CEILING (590 ps), and then for each clock
+gate still over it, trim stages are taken out nearest first until the extraction's arrival says the branch is
+under, and the stage's load goes to the stage's input net.
+A leaf net with a clock pin over AOE_ECO_CLOCK_SLEW (58 ps at the slow corner), and the tree net above a leaf whose
+registers stay over the ceiling where the leaf buffer's input is over that slew, get a copy of their buffer on the
+same input, placed at the middle of the half of the loads away from it, which then drives that half.
+Every decision is taken on the extraction before the netlist changes.
+The new and changed nets are routed as in the repair mode.
+
+``AOE_ECO_MODE=path`` with AOE_ECO_PATH_CELLS also takes the cells that the flat timing check lists in its
+slow_func.path_cells: the top-level drivers on every slow setup path below 3 ps through the partitions' netlists
+(scripts/check_flat.tcl).
+The top's own timing reads the partitions through their views, which meet the top's wires differently, and on rel-8
+two flat endpoints missed while the top's own timing passed them.
+Before rel-8 the mode passed its margin in seconds where sta takes picoseconds, so it took only endpoints below
+zero.
+
+``AOE_ECO_MODE=reroute`` (flow/eco/eco_reroute.tcl) reads the violations.txt of sign-off's routing check,
+destroys the wires of both nets of each marker (a marker against an instance's pin names the instance, which is
+left as it is) and routes them with no net held (AOE_ECO_HOLD=0), so that the router checks every wire around
+them.
+An ECO route that holds the untouched nets as special wiring can leave end-of-line and spacing markers against
+them that its router does not report: on rel-8 the clock mode and the second swap, both routed with held nets,
+left 30 routing markers and 12 M4 spacing markers in sign-off's drc.
