@@ -11,7 +11,7 @@ A check that can't run (a missing tool, file or report line, an unparsed line, a
 never PASS.
 
 In run rel-7 (``make release`` of commit cf28953, with the partition's slew ECO; runs/closure.rst) ``make -k -j 3
-checks`` ran all six checks on that run's databases, beside the top's sign-off: scan shift (32 of 32 chains), the four-state reset (0 of 1,801 samples unknown), the SLVT share (7.9%) and utilization (65.6%) passed, and flat timing (setup -16 ps slow, hold +4 ps fast) and the flat clock (629 ps and 114 ps of skew slow, 413 ps and 85 ps fast, against 595 ps and 100 ps) failed; both stand in signoff/pending.
+checks`` ran all six checks on that run's databases, beside the top's sign-off: scan shift (32 of 32 chains), the four-state reset (0 of 1,801 samples unknown), the SLVT share (7.9%) and utilization (65.6%) passed, and flat timing (setup -16 ps slow, hold +4 ps fast) and the flat clock (629 ps and 114 ps of skew slow, 413 ps and 85 ps fast, against 595 ps and 100 ps) failed. On rel-8, rel-7's top after its ECO steps (runs/closure.rst), all six passed: flat timing at setup +3 ps slow and hold +3 ps fast, the flat clock at 592 ps and 77 ps slow, 392 ps and 65 ps fast. The flat timing check also writes, for each session, the top-level cells on its setup paths below 3 ps (slow_func.path_cells), which the path ECO of make signoff reads; that list plays no part in the verdict.
 ``make test-checks`` ran at commit cf28953 on the checks' bad inputs (8 groups, 42 cases, none wrong); it is not a
 CI step.
 The tables further down are those of the older runs that they name, and were not run again.

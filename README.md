@@ -18,9 +18,9 @@ ECO steps on its database (a clock ECO, a second threshold-voltage swap, a path 
 and a reroute of the nets in sign-off's routing markers), which make signoff now runs after the top's first ECO
 (runs/closure.rst, rel-8). The figures below are rel-8's for the top and rel-7's for the partition.
 
-* **aoe_slice**: SIGNOFF PASS under `--release` on rel-7's databases after its slew ECO (29 passed; setup
-  +10.483 ps, hold +6.874 ps, 61.74 mW).
-* **aoe_top**: SIGNOFF PASS under `--release` on rel-8's databases at commit @RELCOMMIT@ (setup +3.914 ps, hold +2.706 ps,
+* **aoe_slice**: SIGNOFF PASS under `--release` on rel-7's databases after its slew ECO, again at commit 1c6fae4
+  (29 passed; setup +10.483 ps, hold +6.874 ps, 61.74 mW).
+* **aoe_top**: SIGNOFF PASS under `--release` on rel-8's databases at commit 1c6fae4 (30 passed; setup +3.914 ps, hold +2.706 ps,
   port skew at clk 28.9 ps against 47.05 ps, clock slew 52.7 ps against 60 ps, 367.4 mW), after a `--record` run on
   the same databases whose only failures were the pending rows that it showed to be empty.
 * Own checks on rel-8's databases (`make -k -j 3 checks`): all six passed, among them flat timing (setup +3 ps at
