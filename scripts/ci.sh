@@ -42,6 +42,7 @@ step check-floorplan make check-floorplan
 step test-floorplan-check make test-floorplan-check
 step test-place-checks make test-place-checks
 step test-eco make test-eco
+step test-eco-promote make test-eco-promote
 wait
 
 cat build/ci/summary.txt
@@ -56,4 +57,4 @@ done
 passed=$(grep -l passed build/ci/*.result | wc -l)
 failed=$(grep -l failed build/ci/*.result | wc -l)
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]

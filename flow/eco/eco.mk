@@ -81,17 +81,26 @@ endef
 $(foreach level,$(AOE_LEVELS),$(eval $(call aoe_eco_rules,$(level))))
 
 # LEVEL-eco-promote puts the ECO's database set in the level's place, where sign-off, the own checks
-# and the hand-off read it; the set it replaced is kept as 6_final_pre_eco.*
-AOE_ECO_FILES = odb gds v spef sdc
+# and the hand-off read it; the set it replaced is kept as 6_final_pre_eco.*. The DEF and the merged
+# GDS go with it: ORFS's finish target merges the GDS again from 6_final.def on every call (its
+# merge rule has a phony prerequisite), and make aoe_slice-views calls it, so a DEF left behind put
+# the layout from before the ECO into 6_final.gds, and into the top's GDS with it (rel-9).
+AOE_ECO_FILES = odb gds v spef sdc def
 .PHONY: $(addsuffix -eco-promote,$(AOE_LEVELS))
 $(addsuffix -eco-promote,$(AOE_LEVELS)): %-eco-promote:
-	@for suffix in $(AOE_ECO_FILES); do \
-		test -f $(AOE_BUILD)/$*/$(AOE_ECO_DIR)/6_final.$$suffix || { echo "$(AOE_BUILD)/$*/$(AOE_ECO_DIR)/6_final.$$suffix is missing"; exit 1; }; \
+	@for file in $(addprefix 6_final.,$(AOE_ECO_FILES)) 6_1_merged.gds; do \
+		test -f $(AOE_BUILD)/$*/$(AOE_ECO_DIR)/$$file || { echo "$(AOE_BUILD)/$*/$(AOE_ECO_DIR)/$$file is missing"; exit 1; }; \
 	done
 	for suffix in $(AOE_ECO_FILES); do \
 		cp $(AOE_BUILD)/$*/6_final.$$suffix $(AOE_BUILD)/$*/6_final_pre_eco.$$suffix && \
 		cp $(AOE_BUILD)/$*/$(AOE_ECO_DIR)/6_final.$$suffix $(AOE_BUILD)/$*/6_final.$$suffix || exit 1; \
 	done
+	cp $(AOE_BUILD)/$*/$(AOE_ECO_DIR)/6_1_merged.gds $(AOE_BUILD)/$*/6_1_merged.gds
+
+# the promotion on a folder of stand-in files, where a file left behind shows as the wrong text
+.PHONY: test-eco-promote
+test-eco-promote:
+	bash $(AOE_ROOT)/tests/cases/eco_promote/run.sh
 
 # the Vt swap's layout check fed a toy block with one good and five bad edits
 .PHONY: test-eco

@@ -121,7 +121,7 @@ Known limitations, each with its figure:
     make ci
 
 `.ci/run` installs what the checks use and runs it.
-It runs the macro-set link test, the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the aoe_slice flow through global placement with `signoff run --early` on its database, the top's synthesis with `signoff run --early` on its netlist, the floorplan and scan check with its bad inputs, and the ECO's layout check with its bad inputs.
+It runs the macro-set link test, the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the aoe_slice flow through global placement with `signoff run --early` on its database, the top's synthesis with `signoff run --early` on its netlist, the floorplan and scan check with its bad inputs, the ECO's layout check with its bad inputs, and the ECO promotion's test with its bad input.
 It ends on one line, `N passed, M failed`.
 The release itself is `make release` (hours, outside CI): both levels from the committed files to GDS, the partition's views, the top's ECO, `signoff run --release` at both levels and the own checks, with a summary in build/signoff_run/summary.txt.
 
@@ -160,8 +160,9 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | make LEVEL-report-sync, make LEVEL-report-slew, make LEVEL-report-ports | one stage's database (AOE_REPORT_STAGE: 3_place, 4_cts, 5_1_grt, 6_final or 6_final_pre_eco), one session a corner with the SDC read afresh, as sign-off reads it (AOE_REPORT_CORNERS): every synchronizer stage's clock pin with its leaf buffer, their distance and the pin's slew; every pin over 256 ps (AOE_SLEW_NEAR_PS) or over its Liberty limit, with net, fanout and driver; the ten worst hold slacks of each input-port group (flow/reports) |
 | make checks, make test-checks | the own checks beside sign-off (scan shift, four-state reset, flat timing and clock arrival, SLVT share, utilization), and their bad inputs |
 | make LEVEL-eco | an ECO round on a routed level into build/LEVEL/$(AOE_ECO_DIR) (runs/eco.rst): by default repair on its SPEF with only the changed nets routed again; AOE_ECO_MODE=vt swaps threshold-voltage flavours and keeps every wire (AOE_ECO_BLOCK_MARGIN adds setup margin at the partitions' pins), then gives a hold miss that no swap mends a delay cell and routes its nets; AOE_ECO_MODE=clock takes trim stages out of late clock branches and splits slow clock nets; AOE_ECO_MODE=path makes the cells of slow paths SLVT, with AOE_ECO_PATH_CELLS those that the flat timing check lists; AOE_ECO_MODE=reroute routes the nets of sign-off's routing markers (AOE_ECO_MARKERS) again with no net held; then finish and GDS |
-| make LEVEL-eco-promote | the ECO's database set in the level's place (the one it replaced kept as 6_final_pre_eco.*) |
+| make LEVEL-eco-promote | the ECO's database set (6_final.odb, gds, v, spef, sdc and def, and 6_1_merged.gds) in the level's place (the ones it replaced kept as 6_final_pre_eco.*) |
 | make test-eco | the ECO's layout check on a toy block, one good and five bad edits |
+| make test-eco-promote | LEVEL-eco-promote on stand-in files: every file that sign-off, the hand-off and a later GDS merge read must hold the ECO's, and a promotion that leaves the DEF behind (tests/cases/eco_promote/left_def.mk) must fail |
 | make signoff, make release | both levels from the committed files to GDS, the partition's slew ECO and views, the top's ECO steps (threshold-voltage swap, clock ECO, second swap, path ECO on the flat check's paths, sign-off's routing check and the reroute of its markers), `signoff run` at both levels (under `--release` for make release) and the own checks; hours, outside CI |
 | AOE_ROUTE_SCHEDULE=stock | on any flow or sign-off target: the detailed router's own schedule at both levels; the default, `short`, leaves out its third pass over every window (flow/hooks/detail_route.tcl) |
 | make handoff, make handoff-check, make test-handoff | the integrator's views of both levels from their final databases in build/handoff (copies, abstract, Liberty and SPEF at three corners, SDC by mode, a manifest), their read-back checks, and the checks' bad inputs; HANDOFF_TOP_DIR and HANDOFF_SLICE_DIR name other build folders |
