@@ -9,8 +9,11 @@ Figures name their runs.
 The current RTL, with the throughput and latency mend, was laid out in run rel-7 (``make release`` of commit
 cf28953, with the partition's slew ECO), and run rel-8 took rel-7's routed top through the ECO steps that make
 signoff now runs after its first ECO (a clock ECO, a second threshold-voltage swap, a path ECO and a reroute).
-Both levels are signed off on these databases: the partition under ``--release`` on rel-7's, the top under
-``--release`` on rel-8's (README, Status).
+``signoff run --release`` passed at both levels on these databases, but the current RTL is not signed off: no
+run of ``make signoff`` from a clean checkout has passed.
+Run rel-9, ``make release`` of commit c1bec3f, failed the partition's drc and lvs on a GDS from before its ECO (the
+promotion that caused it is mended) and was stopped in the top's first global route, which still had 1,210 edges over at
+the south edge (README, Status; runs/closure.rst, rel-9).
 Release 1.0 rests on rel-6, ``make release`` from a clean clone of commit 0d8155a, on the RTL before the mend.
 The figures below name their runs; those of rel-6 describe release 1.0's layout, and a figure that no later run has
 measured again keeps the name of its older run (top-15 and slice-6 before rel-6).
@@ -263,11 +266,14 @@ Basis of the figures
 Open items
 ----------
 
-The current RTL is signed off at both levels: the partition on rel-7 (29 passed; setup +10.483 ps, hold +6.874 ps)
-and the top on rel-8 (setup +3.914 ps, hold +2.706 ps, port skew 28.9 ps, clock slew 52.7 ps), with flat timing
-met (setup +3 ps, hold +3 ps) and the flat clock at 592 ps of insertion and 77 ps of skew at the slow corner.
+The current RTL is not signed off: no run of ``make signoff`` from a clean checkout has passed; rel-9 missed at
+the partition's GDS and the top's global route (README, Status).
+The best databases, the partition of rel-7 and the top of rel-8, pass ``signoff run --release`` at both levels (29
+passed, setup +10.483 ps and hold +6.874 ps; 30 passed, setup +3.914 ps, hold +2.706 ps, port skew 28.9 ps, clock
+slew 52.7 ps), with flat timing met (setup +3 ps, hold +3 ps) and the flat clock at 592 ps of insertion and 77 ps of
+skew at the slow corner.
 The margins are thin, and the README lists them with everything else that is open.
-Release 1.0 is signed off on rel-6, on the RTL before the mend.
+Release 1.0 rests on rel-6, on the RTL before the mend.
 
 ============= ==================================================================================================
 Item          State

@@ -6,7 +6,7 @@ The top drives rst_n from the last stage of its reset pipeline, so it is synchro
 The top reaches the four slices through the same ports, u_slice0 to u_slice3.
 
 Run rel-7 (commit cf28953) built the partition with these ports, and its sign-off ended in SIGNOFF PASS under
-``--release`` after its slew ECO (29 passed); the top's sign-off ran the bench and gate-level simulation through all four copies and passed them, and the top is signed off on rel-8, rel-7's routed top after its ECO steps (README, Status).
+``--release`` after its slew ECO (29 passed); the top's sign-off ran the bench and gate-level simulation through all four copies and passed them, and ``signoff run --release`` passed on rel-8's top, rel-7's routed top after its later ECO steps; the design is not signed off until one run of ``make signoff`` passes (README, Status).
 
 Header input
 ------------

@@ -4,37 +4,43 @@ Sanukite-AOE is the remote atomic and ordering engine that stands in front of th
 It steers request headers from the link to four lookup slices, checks each header against the lines that have an update in flight, merges plain writes, performs 64-bit atomics next to memory, keeps release, acquire and fence order for 16 streams, and returns completions in order per stream.
 It is built on ASAP7 at 1.0625 GHz (clk, 0.941 ns) as one hardened partition, aoe_slice, placed four times, and a top, aoe_top, with 43 fakeregfile macros.
 
-![aoe_top of run rel-8, routed clean after its ECOs (rel-7's route of commit cf28953, ECO steps of commit 4d4a928)](runs/aoe_top_rel8_final.png)
+![aoe_top of run rel-8, routed clean after its ECOs (rel-7's route of commit cf28953, the later ECO steps of commit 4d4a928 by hand)](runs/aoe_top_rel8_final.png)
 
 The specification is in doc/ (reStructuredText; doc/interface.rst gives every port, format, register and ordering rule, doc/integration.rst what the chip must provide).
 
 ## Status
 
-**Signed off at both levels.** The RTL of this commit carries the mend of write throughput and latency: six
-command and completion credits a slice, the hold threshold capped at 2 with one held line a slice, and a
-WRITE_RELEASE whose stream has nothing outstanding sent at once (runs/closure.rst, rel-7). Run rel-7, `make release`
-from a clean clone of commit cf28953, laid out both levels from it. Run rel-8 took rel-7's routed top through four
-ECO steps on its database (a clock ECO, a second threshold-voltage swap, a path ECO on the flat timing check's paths
-and a reroute of the nets in sign-off's routing markers), which make signoff now runs after the top's first ECO
-(runs/closure.rst, rel-8). The figures below are rel-8's for the top and rel-7's for the partition.
+**Not signed off.** The requirements call the design signed off when one run of `make signoff` from a clean
+checkout gives SIGNOFF PASS at both levels and the own checks pass, and no run has. Run rel-9, `make release` of
+commit c1bec3f, missed twice (runs/closure.rst, rel-9; rows release-slice-gds and release-top-overflow of signoff/pending):
 
-* **aoe_slice**: SIGNOFF PASS under `--release` on rel-7's databases after its slew ECO, again at commit 1c6fae4
-  (29 passed; setup +10.483 ps, hold +6.874 ps, 61.74 mW).
-* **aoe_top**: SIGNOFF PASS under `--release` on rel-8's databases at commit 1c6fae4 (30 passed; setup +3.914 ps, hold +2.706 ps,
-  port skew at clk 28.9 ps against 47.05 ps, clock slew 52.7 ps against 60 ps, 367.4 mW), after a `--record` run on
-  the same databases whose only failures were the pending rows that it showed to be empty.
-* Own checks on rel-8's databases (`make -k -j 3 checks`): all six passed, among them flat timing (setup +3 ps at
-  the slow corner, hold +3 ps at the fast one, func and shift) and the flat clock (clk insertion 592 ps and skew
-  77 ps at the slow corner, 392 ps and 65 ps at the fast one, against 595 ps and 100 ps).
-* The hand-off views were written from rel-8's top and rel-7's partition: `make handoff handoff-check` passed 3 of 3 checks.
-* signoff/pending holds one row, the floorplan check's pin item on the top's global placement (Known limitations).
+* The partition's sign-off failed drc and lvs: its views step merged 6_final.gds again from the DEF of before the
+  partition's slew ECO, which the ECO promotion had left behind. The promotion now takes the DEF and the merged GDS
+  too; on a copy of rel-9's partition the mended steps gave a GDS that passed lvs and drc.
+* The top's first global route did not converge: at pass 20 of its third round of extra passes (80 passes in all) 1,210 edges (2,138 tracks) were still over
+  along the merge macro row and the channel below it, at x 100 to 200 um, and the run was stopped there. The top's
+  placement put 2,141 more cells into that channel than rel-7's had; this is not mended, and a run of this flow
+  places the top as rel-9 did.
 
-The ECO steps ran by hand in rel-8, in the order and with the settings that scripts/signoff.sh now gives them; no
-`make release` has yet run them from a clean clone.
+A whole run takes about 6.5 hours on the machine of 15 cores (rel-9's steps to the top's tree, rel-7's and rel-8's
+for the rest).
+
+The best routed databases are rel-8's: `make release` of commit cf28953 (rel-7) for the partition, with its slew ECO,
+and for the top up to its first threshold-voltage ECO, then the top's later ECO steps of scripts/signoff.sh run by
+hand on them. On these databases:
+
+* **aoe_slice**: SIGNOFF PASS under `--release` at commit 1c6fae4 (29 passed; setup +10.483 ps, hold +6.874 ps,
+  61.74 mW).
+* **aoe_top**: SIGNOFF PASS under `--release` at commit 1c6fae4 (30 passed; setup +3.914 ps, hold +2.706 ps, port skew
+  at clk 28.9 ps against 47.05 ps, clock slew 52.7 ps against 60 ps, 367.4 mW).
+* Own checks (`make -k -j 3 checks`): all six passed, among them flat timing (setup +3 ps at the slow corner, hold
+  +3 ps at the fast one, func and shift) and the flat clock (clk insertion 592 ps and skew 77 ps at the slow corner,
+  392 ps and 65 ps at the fast one, against 595 ps and 100 ps).
+* The hand-off views were written from them: `make handoff handoff-check` passed 3 of 3 checks.
 
 ## Targets
 
-Every figure is from rel-8 for the top (rel-7's route with the ECO steps of 4d4a928) and from rel-7 (make release of cf28953, the partition's ECO by hand) for the partition, unless the row names another run.
+Every figure is from rel-8's databases for the top and from rel-7's for the partition (Status), unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,7 +62,7 @@ Every figure is from rel-8 for the top (rel-7's route with the ECO steps of 4d4a
 | Four-state reset run | no control output unknown after reset | 0 of 1,801 samples of 9 control outputs unknown | rel-8, make check-x-reset |
 | SLVT share | at most 28% of cells | 7.9% flat on the final netlists | rel-8, make check-slvt |
 | Scan shift on the routed top | all 32 chains | passed, 32 chains of 1,104 to 1,105 flops | rel-8, make check-scan-shift |
-| make signoff from a clean checkout | about 5 h | rel-7's steps took 3 h 31 min to the end of the own checks; rel-8's ECO steps took about 2 h 20 min by hand; no run has gone from a clean checkout through the new steps | rel-7, rel-8 |
+| make signoff from a clean checkout | one run with SIGNOFF PASS at both levels and every own check passing | not met: rel-9 failed the partition's drc and lvs (GDS from before its ECO, mended) and was stopped in the top's first global route (1,210 edges over at the third round of extra passes, 80 passes in all); about 6.5 h a run | rel-9 |
 
 ## Deliverables
 
@@ -69,24 +75,11 @@ Every figure is from rel-8 for the top (rel-7's route with the ECO steps of 4d4a
   and gatesim at both levels in rel-7; bench_latency_cycles = 7 in runs/signoff.csv).
 * The hand-off views (`make handoff`): written from rel-8's top and rel-7's partition, with their read-back checks (3 of 3 passed).
 
-## Runs rel-7 and rel-8
+## Known limitations
 
-* rel-7: commit cf28953, `make release` from a clean clone with build/ linked to an empty folder, started 23:50:44
-  UTC on 2026-12-23 on a machine of 15 cores (AMD EPYC, family 25, model 1) and 47 GiB. Steps: slice-flow 2,435 s,
-  slice-views 88 s, top-cts 995 s, slice-signoff 981 s (SIGNOFF FAIL: electrical, record), top-grt 1,862 s,
-  top-route 5,353 s, top-eco 1,467 s, checks 519 s. The partition's slew ECO ran by hand after its views, which
-  were written again from its database (a step of make signoff since commit 6a604da).
-* rel-8: a copy of rel-7's build folder on the same machine, the top's ECO steps by hand at commit 4d4a928's flow,
-  each at 14 threads: the clock ECO (3 trim stages out, 11 nets split, 32 nets routed in 18.6 min), the second
-  threshold-voltage swap (58 cells faster, 33 slower, 12 delay cells), the flat timing check and the path ECO
-  (25 cells to SLVT), sign-off's routing check (30 markers) and the reroute of their 18 nets with no net held
-  (1,295 router violations after its first pass, 0 after 43.3 min; 979 nets took new wires).
-* Databases (SHA-1, first 12 digits): aoe_slice 5_1_grt 633088ea2e17, 6_final before its ECO b7c4ec7ee08e, 6_final
-  e61873d83d64; aoe_top 4_cts 99b12d2b04cc, 5_1_grt bfd5caae38d2, rel-7's 6_final b188b1ee7f54, after the clock ECO
-  c15ee33b86ba, the second swap d9a1ae7e8a4d, the path ECO ee2889296fe0, the reroute (rel-8's 6_final) 293eb7798a2e.
+Each with its figure:
 
-Known limitations, each with its figure:
-
+* No run of `make signoff` from a clean checkout has passed at this commit (Status).
 * The margins are thin: the flat clock's insertion is 592 ps against 595 ps at the slow corner, sign-off's setup
   +3.914 ps and hold +2.706 ps, and flat timing +3 ps for setup and hold. The clock ECO puts a branch at or under 590 ps on the
   flow's own extraction, and the reroute after it moved the latest sink by under 1 ps.
@@ -105,7 +98,7 @@ Known limitations, each with its figure:
 * The top's global route took 1,862 s in rel-7, its repair starting from -170.5 ps at the partitions' rd_data
   inputs, and the detailed route 5,353 s with 2 violations left for nine passes (rel-6: 925 s and 3,462 s).
 * The floorplan check's pin item fails on the top's global placement (rel-4, rel-6 and rel-7: 254 north-edge M5 pins
-  within its 0.5 um of the end of an M5 supply strap), the one row of signoff/pending.
+  within its 0.5 um of the end of an M5 supply strap), a row of signoff/pending.
 * With the threshold capped at 2, a slice holds one line at most, and only while exactly one command credit is
   free, so merging happens only when a slice's commands back up behind the memory side; threshold 1 holds none.
 * The partition's mutation draw left survivors 22, 26, 27, 94, 100, 101 and 107; the top's in CI left 103. Each falls

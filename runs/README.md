@@ -42,5 +42,6 @@ One row for each run that decided something. Timing at placement is with ideal c
 | rel-6 | both | 0d8155a (the input paths' hold step at the top's global route, the ECO's hold move), `make release` from a clean clone on rel-4's machine; the top's sign-off run again at 3023795 on the same databases | both levels to GDS, the top's ECO, sign-off of both under --release and the own checks, in one piece (2 h 45 min); partition SIGNOFF PASS (29 passed); top: every timing item met, slack failed only on the stale pending row aoe_top:slack, then SIGNOFF PASS (30 passed; setup +14.248 ps, hold +5.011 ps, 361.86 mW) with the row removed | partition +6.035, top +14.248 at sign-off | | partition +4.826, top +5.011 at sign-off (fast) | none | partition 0 router violations (slice-7's databases byte for byte); top 0 (24,278, 6,660, 250, 6, 2, 2, 0) | the top's tree byte for byte rel-4's; 1,248 delay cells at global route, every input path at 25 ps or more there and 13.74 ps or more routed (fast); ECO: no delay cell needed; every own check passes; release 1.0 | closure.rst (rel-6) |
 | rel-7 | both | cf28953 (throughput and latency mend: six credits, threshold cap, one held line, direct release), `make release` from a clean clone; the partition's slew ECO by hand after its views (step of make signoff from 6a604da), its views written again; sign-off runs by hand | both levels to GDS, the top's ECO and the own checks (3 h 31 min); partition SIGNOFF PASS under --release at 6d3d284 (29 passed); top SIGNOFF FAIL in a --record run (27 passed; slack and clocks failed) | partition +10.483, top -12.878 at sign-off (one endpoint, mem_rd_tag[1]) | | partition +6.874, top +1.613 at sign-off (fast) | none (top: extra passes at global route) | partition 0 (ECO route 0 in 23.4 min); top 0 (43,469, 10,776, 771, 95, 17, 16, 2 for nine passes, 0; 5,353 s) | synthesis 19,830 and 47,295 cells; top port skew 60.3 ps and clock slew 79.5 ps over their limits; flat clock 629 ps and 114 ps, flat setup -16 ps; SLVT 7.9%, utilization 65.6% | closure.rst (rel-7) |
 | rel-8 | aoe_top | rel-7's routed top (cf28953) with the ECO steps of 4d4a928 by hand: clock ECO, second threshold-voltage swap, path ECO on the flat check's paths, reroute of sign-off's routing markers | GDS; SIGNOFF FAIL in a --record run only on the pending rows it left empty (27 passed), then SIGNOFF PASS under --release at 1c6fae4 (30 passed; partition 29 passed at the same commit) | +3.914 at sign-off | | +2.706 at sign-off (fast) | | clock ECO 0 (18.6 min), swap 0 (7.2 min), reroute 1,295 then 0 (43.3 min); sign-off routing 30 markers before the reroute, none after | port skew 28.9 ps, clock slew 52.7 ps; flat clock 592 ps and 77 ps, flat timing +3 ps and +3 ps; hand-off 3 of 3 | closure.rst (rel-8) |
+| rel-9 | both | c1bec3f, `make release` from a clean clone (the whole of scripts/signoff.sh, rel-8's ECO steps included) | stopped at 2 h 59 min in the top's first global route; partition SIGNOFF FAIL under --release (27 passed; drc and lvs failed on a GDS merged again from the DEF of before its ECO) | | | | top: 1,210 edges (2,138 tracks) over at pass 20 of the third round of extra passes (80 in all), at the south edge, x 100 to 200 um | partition 0 router violations (rel-7's databases byte for byte) | top synthesis 47,310 cells as rel-7, but built on the partition's views after its ECO: every top database differs from rel-7's, 2,141 more cells in the south channel at the tree; the promotion mended at 19fc338 (lvs and drc passed on a copy) | closure.rst (rel-9) |
 
-Pictures: aoe_top_rel8_final.png and rel8_excerpt.txt: rel-8's top, signed off (flow/hooks/images.tcl on its 6_final.odb, reduced to 35% and 256 colours with convert), and excerpts of its ECO logs, sign-off runs, own checks and hand-off check. aoe_top_rel7_final.png and rel7_excerpt.txt: rel-7's top after its ECO (flow/hooks/images.tcl on its 6_final.odb, reduced to 35% and 256 colours with convert; not signed off) and excerpts of that run's summary, sign-off verdicts, ECO readings and own checks. aoe_top_rel6_final.png and rel6_excerpt.txt: rel-6's top after its ECO, the released top (flow/hooks/images.tcl on its 6_final.odb, reduced to 35% and 256 colours with convert), and excerpts of that run's summary, sign-off verdicts, input-hold step, port reports, ECO readings and own checks. aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree), aoe_top_cts.png (top-9 after the tree, which replaced the picture of top-6), aoe_slice_final.png (slice-5, routed) and aoe_top_final.png (top-15, routed clean, after its ECO), aoe_slice6_final.png (slice-6, routed clean, signed off) aoe_slice_rel1_final.png (the partition of the clean-checkout run rel-1, routed clean and signed off under --release; `make aoe_slice-images` on its 6_final.odb, reduced to 256 colours with ImageMagick's convert) and aoe_top_rel1_final.png (the top of rel-1 after its ECO, signed off under --release; flow/hooks/images.tcl on its 6_final.odb, halved and reduced to 256 colours with convert); aoe_top_top16_final.png and aoe_slice7_final.png (top-16 after its ECO and slice-7, both routed on the short schedule and signed off; flow/hooks/images.tcl on their 6_final.odb, the top's halved, both reduced to 256 colours with convert). aoe_top_rel5_final.png and rel5_excerpt.txt: rel-5's top after its ECO (not signed off: hold -6.485 ps) and excerpts of its summary, sign-off failures, hold repair, ECO readings and the failing input's path at global route, made the same way. aoe_top_rel4_final.png and rel4_excerpt.txt: rel-4's top after its ECO (not signed off: hold -1.9 ps at the fast corner) and excerpts of that run's summary, ECO readings and reports, made the same way. aoe_top_rel3_final.png: rel-3's top after its ECO, not signed off (its sign-off stopped before a verdict; rel-2's top, the same run, failed clocks and electrical), flow/hooks/images.tcl on its 6_final.odb, halved and reduced to 256 colours with convert; rel3_excerpt.txt holds that run's summary.
+rel9_excerpt.txt: rel-9's summary, the partition's drc and lvs failures, the top's first global route when the run was stopped, a congestion entry and the sign-off items on the copy after the mended promotion; rel-9 has no layout picture, since its top was not routed. Pictures: aoe_top_rel8_final.png and rel8_excerpt.txt: rel-8's top, signed off (flow/hooks/images.tcl on its 6_final.odb, reduced to 35% and 256 colours with convert), and excerpts of its ECO logs, sign-off runs, own checks and hand-off check. aoe_top_rel7_final.png and rel7_excerpt.txt: rel-7's top after its ECO (flow/hooks/images.tcl on its 6_final.odb, reduced to 35% and 256 colours with convert; not signed off) and excerpts of that run's summary, sign-off verdicts, ECO readings and own checks. aoe_top_rel6_final.png and rel6_excerpt.txt: rel-6's top after its ECO, the released top (flow/hooks/images.tcl on its 6_final.odb, reduced to 35% and 256 colours with convert), and excerpts of that run's summary, sign-off verdicts, input-hold step, port reports, ECO readings and own checks. aoe_slice_place.png (slice-1), aoe_top_place.png (top-3), aoe_slice_cts.png (slice-4 after the tree), aoe_top_cts.png (top-9 after the tree, which replaced the picture of top-6), aoe_slice_final.png (slice-5, routed) and aoe_top_final.png (top-15, routed clean, after its ECO), aoe_slice6_final.png (slice-6, routed clean, signed off) aoe_slice_rel1_final.png (the partition of the clean-checkout run rel-1, routed clean and signed off under --release; `make aoe_slice-images` on its 6_final.odb, reduced to 256 colours with ImageMagick's convert) and aoe_top_rel1_final.png (the top of rel-1 after its ECO, signed off under --release; flow/hooks/images.tcl on its 6_final.odb, halved and reduced to 256 colours with convert); aoe_top_top16_final.png and aoe_slice7_final.png (top-16 after its ECO and slice-7, both routed on the short schedule and signed off; flow/hooks/images.tcl on their 6_final.odb, the top's halved, both reduced to 256 colours with convert). aoe_top_rel5_final.png and rel5_excerpt.txt: rel-5's top after its ECO (not signed off: hold -6.485 ps) and excerpts of its summary, sign-off failures, hold repair, ECO readings and the failing input's path at global route, made the same way. aoe_top_rel4_final.png and rel4_excerpt.txt: rel-4's top after its ECO (not signed off: hold -1.9 ps at the fast corner) and excerpts of that run's summary, ECO readings and reports, made the same way. aoe_top_rel3_final.png: rel-3's top after its ECO, not signed off (its sign-off stopped before a verdict; rel-2's top, the same run, failed clocks and electrical), flow/hooks/images.tcl on its 6_final.odb, halved and reduced to 256 colours with convert; rel3_excerpt.txt holds that run's summary.
